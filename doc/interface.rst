@@ -180,7 +180,7 @@ numbers. Levels at or beyond eob are zero.
      - 0 to the coded size (at most 1,024)
    * - 24:20
      - plane block size
-     - AV1 ``BLOCK_4X4`` (0) to ``BLOCK_128X64`` (21), of the coding block in this plane
+     - AV1 ``BLOCK_4X4`` (0) to ``BLOCK_64X16`` (21), of the coding block in this plane
    * - 34:25
      - column
      - left edge in 4-sample units of the plane within the tile, 0 to 1,023 (luma) or 511 (chroma)
@@ -217,8 +217,10 @@ cross the right or bottom edge of the frame.
 A header whose fields are out of range is coded with the nearest legal
 value, and ``ERRORS.HEADER`` is set: transform sizes above 18 as ``TX_4X4``,
 class 3 or a one-dimensional class on a transform wider or taller than 16 as
-two-dimensional, plane 3 as plane 2, and an eob above the coded size as the
-coded size. Level beats are taken as the quantizer sent them.
+two-dimensional, plane 3 as plane 2, a plane block size above 21 as
+``BLOCK_4X4``, and an eob above the coded size as the coded size. The block
+still takes the ceil(eob / 8) level beats of the eob that was sent, and
+levels beyond the coded size are dropped.
 
 Coder link
 ----------

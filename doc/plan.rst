@@ -34,9 +34,11 @@ Scans
 ~~~~~
 
 - Two-dimensional class: positions by anti-diagonal ``d`` = row + col, in
-  increasing ``d``. Within a diagonal, positions go by increasing column,
-  except in tall transforms (``ch`` > ``cw``), where they go by decreasing
-  column.
+  increasing ``d``. Within a diagonal, positions go by increasing column in
+  wide transforms (``cw`` > ``ch``) and by decreasing column in tall ones.
+  Square transforms alternate: odd diagonals go by decreasing column and
+  even ones by increasing column (the zig-zag of AV1's square default
+  scans).
 - Horizontal class: column by column, each column from row 0 down.
 - Vertical class: row by row, each row from column 0 right.
 
@@ -131,3 +133,253 @@ entries in decreasing ``c`` (each position's base or base-at-eob entry
 followed by its base-range entry), then the forward-pass entries in
 increasing ``c``. A block with eob 0 gives its header entry alone, and a
 skip header gives nothing. Blocks follow in arrival order.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+     - macros
+   * - ``lmc_ingest``
+     - credit receiver, header check, 16-beat input FIFO, area assembly into the filling third
+     -
+   * - ``lmc_level_plane``
+     - three thirds of two macros each, header store of 16 records a third, third states, read arbitration
+     - 6 x 256x128
+   * - ``lmc_rev_pass``
+     - reverse-scan sequencer, neighbour window, ``LANES`` lanes (``lmc_rev_lane``), end-of-block, base and base-range entries
+     -
+   * - ``lmc_fwd_pass``
+     - forward-scan sequencer, eight lanes (``lmc_fwd_lane``), block header entry, DC sign, sign groups, Golomb remainders, cumulative level, left context
+     -
+   * - ``lmc_line_buffer``
+     - above context, 8 bits for each 4-sample unit (6-bit cumulative level, 2-bit DC sign class): luma units 0 to 1,023, Cb 1,024 to 1,535, Cr 1,536 to 2,047
+     - 1 x 256x64
+   * - ``lmc_packer``
+     - merges both streams in bitstream order, fill count, superblock padding, room accounting for reads, latency monitor
+     -
+   * - ``lmc_out_buffer``
+     - output buffer of 256 rows of sixteen entries, staging rows, 8-row flop FIFO, coder-link stage
+     - 2 x 256x128
+   * - ``lmc_regs``
+     - AXI4-Lite slave and registers, per-superblock symbol count, latency high-water mark
+     -
+   * - ``lmc_tap``
+     - IEEE 1149.1 TAP with IDCODE, BYPASS, BIST_START, BIST_STATUS and SCAN_MODE
+     -
+   * - ``lmc_mbist``
+     - March C- sequencer driving a pipelined bus to the collar in every SRAM wrapper
+     -
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``lmc_sram_256x128``, ``lmc_sram_256x64``, ``lmc_clock_gate``, ``lmc_sync``
+and ``lmc_reset_sync``.
+
+Level plane
+-----------
+
+A third holds one area: a run of whole blocks in arrival order, at most 16
+blocks and 512 level words, ended by the last-of-area flag. Blocks lie one
+after another from word 0, each starting on a word, and a skip header or a
+block with eob 0 takes no word. Even words sit in the third's first macro
+and odd words in its second. The header of every block is kept as a 52-bit
+record (the header fields and the block's first word address) in a header
+store of 16 records for each third, so a third of 4x4 blocks needs no level
+word for its headers.
+
+A third moves through four states:
+
+- FREE: empty. The ingest takes the next free third when a header arrives.
+- FILLING: the ingest writes its headers and levels.
+- READY: the last block's levels are in. The passes may read it.
+- CODING: the forward pass has started it.
+
+A third becomes FREE again only when both passes have made their last read
+of it. The forward pass can still be reading a third's last block after the
+reverse pass has finished it, so freeing on the reverse pass alone would let
+the ingest overwrite words under a forward read. The level plane asserts
+that no read goes to a FREE or FILLING third.
+
+The reverse and forward passes read in the same cycle and are arbitrated
+per macro, the reverse pass first. While both read one third, they clash
+at most once, because one walks down and the other up through alternating
+macros.
+
+Pipelines
+---------
+
+The reverse pass reads one word a cycle in reverse scan order and gives
+each of its lanes one position. Its stages are:
+
+1. address and scan position of each lane
+2. SRAM read into a register next to the lanes
+3. window update and tap select
+4. context sums
+5. entry formation and per-lane count
+6. prefix sums of the counts
+7. slot select and compaction
+8. staging register in the output buffer
+
+The window holds the levels that follow the current word in scan order. A
+two-dimensional tap lies at most 64 scan positions after its position (the
+(0, 2) tap of a position on the main diagonal of a 32x32 block), and a
+one-dimensional tap at most four lines of 16, also 64 positions. The end of
+block entries of a block go out in a cycle of their own, ahead of its first
+word, so no cycle brings more than sixteen entries.
+
+With ``LANES`` below eight a word takes two cycles, so the reverse pass
+gives 8 / ceil(8 / ``LANES``) positions a cycle: 8 at eight lanes and 4 at
+six. Seven lanes gain nothing and are not allowed.
+
+The forward pass rereads the block's words in forward order through eight
+lanes. It runs up to one block ahead of the reverse pass and forms the
+block header entry, which needs the above and left contexts, before the
+reverse pass starts that block.
+
+Output buffer and ordering
+--------------------------
+
+The output buffer is the two 256x128 macros, addressed together as 256
+rows of sixteen entries, with staging registers in front of them: the row
+being filled for each stream and a FIFO of 8 rows in flops. An entry has
+reached the buffer when it is in a staging register. The macros are
+written in whole rows only, and writes take the port before reads.
+
+The reverse stream is large (about 1.5 entries a position on the dense
+workload) and goes straight through to the coder link. The forward stream
+is small (about 0.18 entries a position) and is buffered, then read back
+once the block's reverse stream is out. The rules are:
+
+- The forward pass may start block k + 1 once the reverse pass has started
+  block k. It is never more than one block ahead.
+- The reverse pass may start block k once the forward pass has handed over
+  block k's record (its header entry), and once block k - 1's forward
+  entries will have left the buffer by the time block k's first entries
+  arrive.
+- The reverse pass issues no read while any of its own entries wait in the
+  buffer.
+- Every level read is issued only when the staging registers and the
+  buffer have room for the largest number of entries that the word can
+  give, so a word's entries never stall after its read.
+- The forward pass waits only for buffer room, and the buffer drains once
+  the reverse stream of the same block is out.
+
+No deadlock. The reverse pass waits only for the forward pass's record and
+for the reader. The forward pass waits only for buffer room and for the
+reverse pass to start the previous block. The reader waits only for the
+coder. Buffer room for the forward pass is freed by the reader, which
+drains block k's forward entries as soon as block k's reverse stream is
+out, and that stream never waits on the forward pass once it has started.
+The forward pass is at most one block ahead, and the buffer holds two
+worst-case blocks of forward entries (2,048 entries each, every level 15 or
+more), so block k + 1's forward entries always fit behind block k's. There
+is therefore no cycle of waits, and every block finishes while the coder
+takes beats.
+
+Throughput and latency
+----------------------
+
+On the dense workload (4:2:0 superblocks of 32x32 transforms with eob
+1,024, level magnitudes with P(0) = 0.20, P(1) = 0.30, P(2) = 0.20, 3 to 14
+at 0.27 in all and 15 to 270 at 0.03) a position gives 1 + 0.30 reverse
+entries and about 0.18 forward ones. The reverse pass reads 8 positions a
+cycle, the coder link carries 16 entries a cycle, and the ingest takes 8
+levels a cycle. A block then costs 128 reverse cycles, one end-of-block
+cycle, and about 10 cycles while the previous block's forward entries
+leave the buffer, so 1,024 positions take about 139 cycles. That is about
+7.4 positions a cycle at eight lanes and just under 4 at six. The
+target is 3.2, from 2.99 G coefficients a second for 8K60 4:2:0 at
+1.0 GHz with 7% margin. The bench measures the rate over areas 2 to N of a
+run of 16 areas with the coder always ready.
+
+Latency is counted from the cycle a word is read to the cycle its last
+entry is in a staging register, at most 8 cycles. A tag travels with every
+word, the packer asserts the bound, and ``LAT_MAX`` keeps the largest value.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+   * - ``clk``
+     - 1.0 ns (10 ns in the scan modes)
+     - port, entering at the middle of the north edge
+   * - ``s_axi_aclk``
+     - 2.0 ns (10 ns in the scan modes)
+     - port, ``clk`` divided by 2 outside the block, rising edges aligned
+   * - ``tap_tck``
+     - 20 ns
+     - port, asynchronous
+
+The constraints define ``s_axi_aclk`` as a generated clock of ``clk`` on its
+own port, so paths between the two domains are timed and the crossing check
+sees one domain. A register-domain event that the core must see once is
+passed as a toggle, because a 2 ns pulse is seen by two core edges. The
+only asynchronous crossings are the BIST request and BIST status between
+the TAP and the core, through ``lmc_sync``, and the scan mode, which is
+static while in use.
+
+Each reset asserts through a pair of ``DFFASRHQNx1`` flops, cleared
+directly by the reset port and outside the scan chains, and then two plain
+flops in the same domain. Only the output of the plain flops drives the
+synchronous resets of the domain, so both reset edges are timed against
+its clock and no flop sees the reset at an unrelated clock phase. ASAP7's
+scan flops have no reset pin, so every other flop takes the reset as a
+synchronous input. ``lmc_clock_gate`` ORs its domain's reset into the
+enable, so a gated register still sees its reset. The TAP's flops are
+cleared by ``tap_trst_n`` directly and reset with TCK stopped.
+
+What each reset does alone is given in the interface note. A core reset
+drops ``q_link_up``, ``ac_valid`` and ``ac_link_up`` and everything
+accepted. The quantizer restarts the tile, and the coder discards the tile
+it had not finished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - scan mode
+     - ``scan_en``
+   * - ``func``
+     - 1.0 and 2.0 ns
+     - 0
+     - 0
+   * - ``scan_shift``
+     - 10 ns, TCK still
+     - 1
+     - 1
+   * - ``scan_capture``
+     - 10 ns, TCK still
+     - 1
+     - 0
+   * - ``mbist``
+     - 1.0 and 2.0 ns, BIST owns the macros
+     - 0
+     - 0
+
+Scan mode is the decoded SCAN_MODE instruction of the TAP, and the scan
+modes set it by case analysis on that net, because the tester selects the
+instruction before it starts scan and holds it while scan runs.
+
+Test
+----
+
+- Full scan in 16 chains. Every flop is a scan flop except the TAP's, the
+  reset synchronizers' pairs and the first stage of each ``lmc_sync``. The
+  chains are cut from a placement order along the strip and balanced to
+  within one flop.
+- A lockup latch (``DLLx1``) goes wherever a chain passes between ``clk``
+  and ``s_axi_aclk`` flops or between two first-level branches of the
+  clock trunk.
+- March C- runs on all nine macros in parallel from one sequencer. Each
+  collar compares its own read data and keeps its own fail flag.
+- The TAP gives IDCODE, BYPASS, BIST_START, BIST_STATUS and SCAN_MODE. The
+  manufacturer field of IDCODE is zero, for chip integration to set.
