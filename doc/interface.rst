@@ -350,8 +350,8 @@ While ``s_axi_aresetn`` is low, ``s_axi_awready``, ``s_axi_wready``,
 ``rst_n``. The core samples ``CTRL.DRAIN`` when it opens a new area: while
 it reads 1, the ingest returns no credit, though it still takes the beats
 of credits already returned. A superblock is finished when the beat with
-``ac_last`` is taken by the coder, and ``SB_COUNT`` changes in the cycle
-after that.
+``ac_last`` is taken by the coder, and ``SB_COUNT`` changes within two
+cycles after that.
 
 Where requests meet:
 

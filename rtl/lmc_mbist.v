@@ -1,0 +1,157 @@
+// March C- sequencer for the nine SRAM macros, started from the TAP.
+module lmc_mbist (
+  input             clk,
+  input             rst,
+  input             scan_mode,
+  input             bist_request,
+  input             ingest_empty,
+  input             plane_empty,
+  input             rev_idle,
+  input             fwd_idle,
+  input             packer_empty,
+  input      [8:0]  bist_fail,
+  output reg [14:0] bist_bus,      // {clear, expect, compare, data, addr[7:0], we, ce, enable}
+  output reg        bist_pending,
+  output reg        bist_running,
+  output reg        bist_done,
+  output reg [8:0]  bist_flags,
+  output reg        link_enable,
+  output reg        coder_link_up
+);
+
+  localparam [2:0] ELEMENT_DRAIN = 3'd6;
+
+  // REQUEST EDGE
+  // The edge register loads in reset as well, so that no reset on either side
+  // of the crossing can make a rising edge.
+  wire request_sync;
+  reg  request_seen;
+
+  lmc_sync u_request_sync (
+    .clk (clk),
+    .d   (bist_request),
+    .q   (request_sync)
+  );
+
+  always @(posedge clk)
+    request_seen <= request_sync;
+
+  wire request_rise = request_sync & ~request_seen;
+
+  // START CONDITION
+  // The empty flags are trusted only after the link has been held down for
+  // eight cycles, because the ingest sees link_enable and reports empty a few
+  // registers later.
+  reg       core_idle;
+  reg [2:0] settle_count;
+  wire      settled = settle_count == 3'd7;
+  wire      start   = bist_pending & settled & core_idle & ~bist_running;
+
+  always @(posedge clk) begin
+    if (rst)
+      core_idle <= 1'b0;
+    else
+      core_idle <= ingest_empty & plane_empty & rev_idle & fwd_idle & packer_empty;
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      bist_pending <= 1'b0;
+    else if (start)
+      bist_pending <= 1'b0;
+    else if (request_rise)
+      bist_pending <= 1'b1;
+    else if (!request_sync)
+      bist_pending <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst || !bist_pending)
+      settle_count <= 3'd0;
+    else if (!settled)
+      settle_count <= settle_count + 3'd1;
+  end
+
+  // LINK CONTROL
+  always @(posedge clk) begin
+    if (rst) begin
+      link_enable   <= 1'b0;
+      coder_link_up <= 1'b0;
+    end else begin
+      link_enable   <= ~bist_pending & ~bist_running;
+      coder_link_up <= ~bist_running;
+    end
+  end
+
+  // SEQUENCER CLOCK
+  wire sequencer_clk;
+
+  lmc_clock_gate u_sequencer_gate (
+    .clk         (clk),
+    .enable      (start | bist_running),
+    .rst         (rst),
+    .test_enable (scan_mode),
+    .gated_clk   (sequencer_clk)
+  );
+
+  // MARCH ELEMENTS
+  // Elements 0 to 5 are w0, up (r0 w1), up (r1 w0), down (r0 w1), down (r1 w0)
+  // and r0. Element 6 waits with the macros idle.
+  reg [2:0] element;
+  reg [7:0] address;
+  reg       second;
+
+  wire two_ops      = (element != 3'd0) & (element < 3'd5);
+  wire march        = element != ELEMENT_DRAIN;
+  wire descending   = (element == 3'd3) | (element == 3'd4);
+  wire is_read      = (element == 3'd5) | (two_ops & ~second);
+  wire is_write     = (element == 3'd0) | (two_ops & second);
+  wire last_op      = ~two_ops | second;
+  wire last_address = march ? (address == 8'd255) : (address == 8'd63);
+  wire finish       = ~march & last_address;
+
+  wire [7:0]  bus_address = descending ? ~address : address;
+  wire [14:0] bus_op = {1'b0, ~element[0], is_read, element[0], bus_address, is_write, march, 1'b1};
+
+  // SEQUENCER
+  // The final wait of 64 cycles lets the last compares reach the flags and
+  // keeps them stable for more than two TCK periods before done rises, so
+  // that the TAP never captures done with stale fail flags.
+  always @(posedge sequencer_clk) begin
+    if (rst) begin
+      bist_running <= 1'b0;
+      bist_done    <= 1'b0;
+      bist_flags   <= 9'd0;
+      bist_bus     <= 15'd0;
+      element      <= 3'd0;
+      address      <= 8'd0;
+      second       <= 1'b0;
+    end else if (start) begin
+      bist_running <= 1'b1;
+      bist_done    <= 1'b0;
+      bist_bus     <= 15'b100_0000_0000_0001;
+      element      <= 3'd0;
+      address      <= 8'd0;
+      second       <= 1'b0;
+    end else if (bist_running) begin
+      bist_flags <= bist_fail;
+      if (finish) begin
+        bist_running <= 1'b0;
+        bist_done    <= 1'b1;
+        bist_bus     <= 15'd0;
+      end else begin
+        bist_bus <= bus_op;
+      end
+
+      if (!last_op) begin
+        second <= 1'b1;
+      end else begin
+        second  <= 1'b0;
+        address <= last_address ? 8'd0 : address + 8'd1;
+        if (last_address)
+          element <= element + 3'd1;
+      end
+    end
+  end
+
+endmodule
