@@ -347,9 +347,10 @@ While ``s_axi_aresetn`` is low, ``s_axi_awready``, ``s_axi_wready``,
 
 ``CTRL`` and ``SCRATCH`` are reset by ``s_axi_aresetn``. ``ERRORS``,
 ``SB_COUNT``, ``LAT_MAX`` and ``BLOCKS`` are kept in the core and reset by
-``rst_n``. The core samples ``CTRL.DRAIN`` when it opens a new area: while
-it reads 1, the ingest returns no credit, though it still takes the beats
-of credits already returned. A superblock is finished when the beat with
+``rst_n``. ``CTRL.DRAIN`` acts at area boundaries: while it is 1 the
+ingest opens no new area and returns no credit once the open area is
+closed, though it still takes the beats of credits already returned. The
+beats wait in the input FIFO until ``DRAIN`` is cleared. A superblock is finished when the beat with
 ``ac_last`` is taken by the coder, and ``SB_COUNT`` changes within two
 cycles after that.
 

@@ -223,7 +223,9 @@ module towanda_lmc #(
     .third_free     (third_free)
   );
 
-  lmc_level_plane u_level_plane (
+  lmc_level_plane #(
+    .INPUT_STAGE (0)
+  ) u_level_plane (
     .clk            (clk),
     .rst            (rst),
     .ing_wr_en      (ing_wr_en),

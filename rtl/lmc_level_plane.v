@@ -1,0 +1,371 @@
+// Three rotating thirds of level words with their header records.
+module lmc_level_plane #(
+  parameter INPUT_STAGE = 1     // 1: macro inputs registered, read data two cycles after the request
+) (
+  input              clk,
+  input              rst,
+
+  input              ing_wr_en,
+  input      [1:0]   ing_wr_third,
+  input      [8:0]   ing_wr_addr,
+  input      [127:0] ing_wr_data,
+  input              ing_hdr_we,
+  input              ing_hdr_last,
+  input      [1:0]   ing_hdr_third,
+  input      [3:0]   ing_hdr_index,
+  input      [51:0]  ing_hdr,
+  input              ing_open,
+  input              ing_close,
+  input              ing_abort,
+  input      [1:0]   ing_area_third,
+  output     [2:0]   third_free,
+
+  input              rev_rd_req,
+  input      [1:0]   rev_rd_third,
+  input      [8:0]   rev_rd_addr,
+  output     [127:0] rev_rd_data,
+  input              fwd_rd_req,
+  input      [1:0]   fwd_rd_third,
+  input      [8:0]   fwd_rd_addr,
+  output             fwd_rd_gnt,
+  output     [127:0] fwd_rd_data,
+
+  input      [1:0]   rev_hdr_third,
+  input      [3:0]   rev_hdr_index,
+  output reg [51:0]  rev_hdr,
+  input      [1:0]   fwd_hdr_third,
+  input      [3:0]   fwd_hdr_index,
+  output reg [51:0]  fwd_hdr,
+
+  input              rev_done,
+  input      [1:0]   rev_done_third,
+  input              fwd_done,
+  input      [1:0]   fwd_done_third,
+  output     [2:0]   third_ready,
+  output             plane_empty,
+
+  input      [14:0]  bist_bus,
+  output     [5:0]   bist_fail
+);
+
+  localparam [1:0] FREE    = 2'd0;
+  localparam [1:0] FILLING = 2'd1;
+  localparam [1:0] READY   = 2'd2;
+  localparam [1:0] CODING  = 2'd3;
+
+  // READ ARBITRATION
+  // The grant does not look at fwd_rd_req, so the forward pass may use it to
+  // decide its request without a loop.
+  wire [2:0] rev_macro = {rev_rd_third, rev_rd_addr[0]};
+  wire [2:0] fwd_macro = {fwd_rd_third, fwd_rd_addr[0]};
+  wire [2:0] wr_macro  = {ing_wr_third, ing_wr_addr[0]};
+
+  assign fwd_rd_gnt = ~(rev_rd_req & (rev_macro == fwd_macro));
+
+  wire fwd_rd_take = fwd_rd_req & fwd_rd_gnt;
+
+  // THIRD STATES
+  reg [1:0] third_state [0:2];
+  reg [2:0] rev_done_seen;
+  reg [2:0] fwd_done_seen;
+
+  genvar t;
+  generate
+    for (t = 0; t < 3; t = t + 1) begin : g_third
+      wire open_here  = ing_open & (ing_area_third == t);
+      wire close_here = ing_close & (ing_area_third == t);
+      wire read_here  = (rev_rd_req & (rev_rd_third == t)) | (fwd_rd_take & (fwd_rd_third == t));
+      wire rev_here   = rev_done & (rev_done_third == t);
+      wire fwd_here   = fwd_done & (fwd_done_third == t);
+      wire rev_all    = rev_done_seen[t] | rev_here;
+      wire fwd_all    = fwd_done_seen[t] | fwd_here;
+
+      always @(posedge clk) begin
+        if (rst) begin
+          third_state[t]   <= FREE;
+          rev_done_seen[t] <= 1'b0;
+          fwd_done_seen[t] <= 1'b0;
+        end else begin
+          case (third_state[t])
+            FREE: begin
+              if (close_here)
+                third_state[t] <= READY;
+              else if (open_here)
+                third_state[t] <= FILLING;
+            end
+            FILLING: begin
+              if (close_here)
+                third_state[t] <= READY;
+              else if (ing_abort)
+                third_state[t] <= FREE;
+            end
+            default: begin
+              if (rev_all && fwd_all) begin
+                third_state[t]   <= FREE;
+                rev_done_seen[t] <= 1'b0;
+                fwd_done_seen[t] <= 1'b0;
+              end else begin
+                rev_done_seen[t] <= rev_all;
+                fwd_done_seen[t] <= fwd_all;
+                if (read_here || rev_here || fwd_here)
+                  third_state[t] <= CODING;
+              end
+            end
+          endcase
+        end
+      end
+
+      assign third_free[t]  = third_state[t] == FREE;
+      assign third_ready[t] = third_state[t][1];
+    end
+  endgenerate
+
+  assign plane_empty = &third_free;
+
+  // HEADER STORE
+  reg [51:0] hdr_store [0:47];
+
+  wire [5:0] hdr_slot = {ing_hdr_third, ing_hdr_index};
+
+  always @(posedge clk) begin
+    if (ing_hdr_we)
+      hdr_store[hdr_slot] <= ing_hdr;
+    else if (ing_hdr_last)
+      hdr_store[hdr_slot][39] <= 1'b1;
+  end
+
+  always @(*) begin
+    case (rev_hdr_third)
+      2'd0:    rev_hdr = hdr_store[{2'd0, rev_hdr_index}];
+      2'd1:    rev_hdr = hdr_store[{2'd1, rev_hdr_index}];
+      2'd2:    rev_hdr = hdr_store[{2'd2, rev_hdr_index}];
+      default: rev_hdr = 52'd0;
+    endcase
+    case (fwd_hdr_third)
+      2'd0:    fwd_hdr = hdr_store[{2'd0, fwd_hdr_index}];
+      2'd1:    fwd_hdr = hdr_store[{2'd1, fwd_hdr_index}];
+      2'd2:    fwd_hdr = hdr_store[{2'd2, fwd_hdr_index}];
+      default: fwd_hdr = 52'd0;
+    endcase
+  end
+
+  // MACRO INPUTS
+  // With INPUT_STAGE set, every macro input is registered in the channel
+  // beside its pair, which moves the read data one cycle later. Without it the
+  // macros are driven straight from the request ports.
+  wire [5:0]   macro_ce;
+  wire [5:0]   macro_we;
+  wire [7:0]   macro_addr  [0:5];
+  wire [127:0] third_wdata [0:2];
+  wire [127:0] macro_rdata [0:5];
+
+  genvar m;
+  generate
+    for (m = 0; m < 6; m = m + 1) begin : g_macro
+      wire       rev_hit   = rev_rd_req & (rev_macro == m);
+      wire       fwd_hit   = fwd_rd_take & (fwd_macro == m);
+      wire       wr_hit    = ing_wr_en & (wr_macro == m);
+      wire       ce_next   = rev_hit | fwd_hit | wr_hit;
+      wire [7:0] addr_next = wr_hit  ? ing_wr_addr[8:1]
+                           : rev_hit ? rev_rd_addr[8:1]
+                           :           fwd_rd_addr[8:1];
+
+      if (INPUT_STAGE != 0) begin : g_staged
+        reg       ce_q;
+        reg       we_q;
+        reg [7:0] addr_q;
+
+        always @(posedge clk) begin
+          if (rst) begin
+            ce_q <= 1'b0;
+            we_q <= 1'b0;
+          end else begin
+            ce_q <= ce_next;
+            we_q <= wr_hit;
+          end
+        end
+
+        always @(posedge clk) begin
+          if (ce_next)
+            addr_q <= addr_next;
+        end
+
+        assign macro_ce[m]   = ce_q;
+        assign macro_we[m]   = we_q;
+        assign macro_addr[m] = addr_q;
+      end else begin : g_direct
+        assign macro_ce[m]   = ce_next;
+        assign macro_we[m]   = wr_hit;
+        assign macro_addr[m] = addr_next;
+      end
+    end
+
+    for (t = 0; t < 3; t = t + 1) begin : g_wdata
+      if (INPUT_STAGE != 0) begin : g_staged
+        reg [127:0] wdata_q;
+
+        always @(posedge clk) begin
+          if (ing_wr_en && ing_wr_third == t)
+            wdata_q <= ing_wr_data;
+        end
+
+        assign third_wdata[t] = wdata_q;
+      end else begin : g_direct
+        assign third_wdata[t] = ing_wr_data;
+      end
+    end
+  endgenerate
+
+  // MACROS
+  lmc_sram_256x128 u_third0_even (
+    .clk      (clk),
+    .rst      (rst),
+    .ce       (macro_ce[0]),
+    .we       (macro_we[0]),
+    .addr     (macro_addr[0]),
+    .wdata    (third_wdata[0]),
+    .rdata    (macro_rdata[0]),
+    .bist_bus (bist_bus),
+    .bist_fail(bist_fail[0])
+  );
+
+  lmc_sram_256x128 u_third0_odd (
+    .clk      (clk),
+    .rst      (rst),
+    .ce       (macro_ce[1]),
+    .we       (macro_we[1]),
+    .addr     (macro_addr[1]),
+    .wdata    (third_wdata[0]),
+    .rdata    (macro_rdata[1]),
+    .bist_bus (bist_bus),
+    .bist_fail(bist_fail[1])
+  );
+
+  lmc_sram_256x128 u_third1_even (
+    .clk      (clk),
+    .rst      (rst),
+    .ce       (macro_ce[2]),
+    .we       (macro_we[2]),
+    .addr     (macro_addr[2]),
+    .wdata    (third_wdata[1]),
+    .rdata    (macro_rdata[2]),
+    .bist_bus (bist_bus),
+    .bist_fail(bist_fail[2])
+  );
+
+  lmc_sram_256x128 u_third1_odd (
+    .clk      (clk),
+    .rst      (rst),
+    .ce       (macro_ce[3]),
+    .we       (macro_we[3]),
+    .addr     (macro_addr[3]),
+    .wdata    (third_wdata[1]),
+    .rdata    (macro_rdata[3]),
+    .bist_bus (bist_bus),
+    .bist_fail(bist_fail[3])
+  );
+
+  lmc_sram_256x128 u_third2_even (
+    .clk      (clk),
+    .rst      (rst),
+    .ce       (macro_ce[4]),
+    .we       (macro_we[4]),
+    .addr     (macro_addr[4]),
+    .wdata    (third_wdata[2]),
+    .rdata    (macro_rdata[4]),
+    .bist_bus (bist_bus),
+    .bist_fail(bist_fail[4])
+  );
+
+  lmc_sram_256x128 u_third2_odd (
+    .clk      (clk),
+    .rst      (rst),
+    .ce       (macro_ce[5]),
+    .we       (macro_we[5]),
+    .addr     (macro_addr[5]),
+    .wdata    (third_wdata[2]),
+    .rdata    (macro_rdata[5]),
+    .bist_bus (bist_bus),
+    .bist_fail(bist_fail[5])
+  );
+
+  // READ DATA SELECT
+  // One-hot macro selects follow each request to the cycle of its data.
+  reg  [5:0] rev_select_issue;
+  reg  [5:0] fwd_select_issue;
+  wire [5:0] rev_select;
+  wire [5:0] fwd_select;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      rev_select_issue <= 6'd0;
+      fwd_select_issue <= 6'd0;
+    end else begin
+      if (rev_rd_req)
+        rev_select_issue <= 6'd1 << rev_macro;
+      if (fwd_rd_take)
+        fwd_select_issue <= 6'd1 << fwd_macro;
+    end
+  end
+
+  generate
+    if (INPUT_STAGE != 0) begin : g_select_staged
+      reg [5:0] rev_select_q;
+      reg [5:0] fwd_select_q;
+
+      always @(posedge clk) begin
+        if (rst) begin
+          rev_select_q <= 6'd0;
+          fwd_select_q <= 6'd0;
+        end else begin
+          rev_select_q <= rev_select_issue;
+          fwd_select_q <= fwd_select_issue;
+        end
+      end
+
+      assign rev_select = rev_select_q;
+      assign fwd_select = fwd_select_q;
+    end else begin : g_select_direct
+      assign rev_select = rev_select_issue;
+      assign fwd_select = fwd_select_issue;
+    end
+  endgenerate
+
+  reg [127:0] rev_mux;
+  reg [127:0] fwd_mux;
+  integer k;
+  always @(*) begin
+    rev_mux = 128'd0;
+    fwd_mux = 128'd0;
+    for (k = 0; k < 6; k = k + 1) begin
+      rev_mux = rev_mux | (macro_rdata[k] & {128{rev_select[k]}});
+      fwd_mux = fwd_mux | (macro_rdata[k] & {128{fwd_select[k]}});
+    end
+  end
+
+  assign rev_rd_data = rev_mux;
+  assign fwd_rd_data = fwd_mux;
+
+  // ASSERTIONS
+  wire rev_target_ok = (rev_rd_third != 2'd3) && third_state[rev_rd_third][1];
+  wire fwd_target_ok = (fwd_rd_third != 2'd3) && third_state[fwd_rd_third][1];
+  wire wr_target_ok  = (ing_wr_third != 2'd3) && (third_state[ing_wr_third] == FILLING);
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      a_rev_read_ready: assert (!rev_rd_req || rev_target_ok)
+        else $error("reverse read of third %0d, which is not ready", rev_rd_third);
+      a_fwd_read_ready: assert (!fwd_rd_take || fwd_target_ok)
+        else $error("forward read of third %0d, which is not ready", fwd_rd_third);
+      a_write_filling: assert (!ing_wr_en || wr_target_ok)
+        else $error("write to third %0d, which is not filling", ing_wr_third);
+      a_rev_done_ready: assert (!rev_done || ((rev_done_third != 2'd3) && third_state[rev_done_third][1]))
+        else $error("reverse done for third %0d, which is not ready", rev_done_third);
+      a_fwd_done_ready: assert (!fwd_done || ((fwd_done_third != 2'd3) && third_state[fwd_done_third][1]))
+        else $error("forward done for third %0d, which is not ready", fwd_done_third);
+      a_open_free: assert (!ing_open || ((ing_area_third != 2'd3) && third_state[ing_area_third] == FREE))
+        else $error("open of third %0d, which is not free", ing_area_third);
+    end
+  end
+
+endmodule
