@@ -1,0 +1,72 @@
+# PLATFORM
+set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? "$::env(FLOW_HOME)/platforms/asap7" : "/opt/orfs/flow/platforms/asap7"}]
+set lib_dir $platform_dir/lib/NLDM
+set thread_count 8
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {R L SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_lefs [list $platform_dir/lef/fakeram_256x128.lef $platform_dir/lef/fakeram_256x64.lef]
+
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
+  }
+  lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend slow_libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib
+
+set site asap7sc7p5t
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# FLOORPLAN
+set target_utilization 0.50
+set aspect_ratio 5.0
+set macro_edge_margin 1.0
+set core_margin 2.16
+set ingest_share [expr {60.0 / 440.0}]     ;# plan's columns over its 440 um width
+set plane_channel 10.0
+set output_channel 8.0
+set coder_share [expr {45.0 / 440.0}]
+set macro_halo 1.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set allowed_orientations {R0 MY}
+
+# SCAN
+set scan_enable_port scan_en
+# The TAP's flops, both reset synchronizer stages and the first stage of
+# every lmc_sync stay out of the chains.
+set unswapped_patterns {{^u_tap[./]} {[./]u_stage[12]$} {[./]meta($|[$\[_])}}
+
+# PINS
+set pin_edges {
+  west       {^q_}
+  east       {^ac_}
+  north_west {^(s_axi_|tap_|scan_)}
+  north_mid  {^(clk|rst_n)$}
+}
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5 M7}
+set north_west_share 0.15
+set clock_pin_span 20.0
+
+# POWER GRID
+set signal_top_layer M7
+set supply_top_layer M9
+set bump_pitch 50.0
+set bump_pad 16.0
+set mesh_width 2.0
+set mesh_pitch 6.0
+
+# PLACEMENT
+set place_density 0.60
+
+# CHECKS
+set utilization_band {0.47 0.56}
+set aspect_band {4.75 5.25}
+set scan_chains 16
+set chain_balance 0.01

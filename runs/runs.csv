@@ -1,0 +1,5 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+place_01,place,44.1,0.0,-6.4,,,
+place_02,place,62.6,0.0,-6.4,,,25241
+place_03,place,64.5,0.0,-6.4,,,25265
+place_04,place,65.5,0.0,-6.3,,,25896
