@@ -1,0 +1,112 @@
+CHECK_DIR := build/checks
+CHECK_DEF ?= $(PLACE_DIR)/towanda_lmc.def
+BIST_NETLIST ?= $(NETLIST)
+SLVT_DESIGN ?= $(firstword $(wildcard $(CHECK_DEF)) $(NETLIST))
+
+CHECKS := check-reset check-bist-netlist check-slvt check-util check-chains check-scan-shift
+CHECK_FAULTS := check-reset-fails check-bist-fails check-slvt-fails check-util-fails check-scan-shift-fails
+
+.PHONY: check-all check-faults check-bist-rtl check-scan-shift-bench $(CHECKS) $(CHECK_FAULTS)
+
+# RESET
+# The RTL runs first, so that a fault there is not blamed on synthesis.
+check-reset:
+	@scripts/check_sim.sh tests/reset_check_tb.sv rtl $(CHECK_DIR)/reset/rtl.log; rtl=$$?; \
+	  scripts/check_sim.sh tests/reset_check_tb.sv $(NETLIST) $(CHECK_DIR)/reset/netlist.log; netlist=$$?; \
+	  test $$rtl -eq 0 -a $$netlist -eq 0
+
+# BIST
+check-bist-rtl:
+	@scripts/check_sim.sh tests/bist_netlist_tb.sv rtl $(CHECK_DIR)/bist/rtl.log
+
+check-bist-netlist:
+	@scripts/check_sim.sh tests/bist_netlist_tb.sv $(BIST_NETLIST) $(CHECK_DIR)/bist/netlist.log
+
+# CELL FLAVOURS
+check-slvt:
+	@python3 scripts/check_slvt.py $(SLVT_DESIGN)
+
+# LAYOUT
+check-util:
+	@scripts/check_layout.sh utilization $(CHECK_DEF)
+
+check-chains:
+	@scripts/check_layout.sh chains $(CHECK_DEF)
+
+check-scan-shift:
+	@scripts/check_scan_shift.sh $(CHECK_DEF)
+
+# The stand-in top has 16 chains of known length, so the testbench itself can
+# be seen to pass before the real chains exist.
+check-scan-shift-bench:
+	@scripts/check_sim.sh tests/scan_shift_tb.sv tests/cases/scan_stub.v $(CHECK_DIR)/scan_shift/stub.log +max_length=256
+
+# ALL CHECKS
+# Every check runs even when an earlier one fails, and each is timed.
+check-all:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	  start=$$(date +%s); \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	  echo "== $$check took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "every check passed"
+
+# FAULTS
+# Each check must reject its own bad input. A fault target passes only when
+# the check fails on that input for the expected reason.
+check-reset-fails:
+	@rm -rf $(CHECK_DIR)/reset_fault
+	@mkdir -p $(CHECK_DIR)/reset_fault
+	@cp -r rtl $(CHECK_DIR)/reset_fault/rtl
+	@sed -i -f tests/cases/reset_rvalid_kept.sed $(CHECK_DIR)/reset_fault/rtl/lmc_regs.v
+	@if scripts/check_sim.sh tests/reset_check_tb.sv $(CHECK_DIR)/reset_fault/rtl $(CHECK_DIR)/reset_fault/sim.log > /dev/null; then \
+	  echo "reset check passed an RTL with no reset on s_axi_rvalid"; exit 1; \
+	fi
+	@grep "^FAIL s_axi_rvalid" $(CHECK_DIR)/reset_fault/sim.log
+
+check-bist-fails:
+	@if scripts/check_sim.sh tests/bist_netlist_tb.sv $(BIST_NETLIST) $(CHECK_DIR)/bist/fault.log \
+	    +stuck_scope=u_bank1 +stuck_bit=37 +stuck_value=1 > /dev/null; then \
+	  echo "BIST check passed a netlist with a stuck bit in u_bank1"; exit 1; \
+	fi
+	@grep "^macro 8 .*FAIL" $(CHECK_DIR)/bist/fault.log
+	@if scripts/check_sim.sh tests/bist_netlist_tb.sv $(BIST_NETLIST) $(CHECK_DIR)/bist/slow.log +cycle_limit=2000 > /dev/null; then \
+	  echo "BIST check passed a run held to 2,000 cycles"; exit 1; \
+	fi
+	@grep "^FAIL BIST took" $(CHECK_DIR)/bist/slow.log
+
+check-slvt-fails:
+	@mkdir -p $(CHECK_DIR)
+	@sed -f tests/cases/slvt_swap.sed $(NETLIST) > $(CHECK_DIR)/slvt_swap.v
+	@if python3 scripts/check_slvt.py $(CHECK_DIR)/slvt_swap.v > $(CHECK_DIR)/slvt_swap.log; then \
+	  echo "SLVT check passed a netlist with every RVT cell made SLVT"; exit 1; \
+	fi
+	@grep "^FAIL" $(CHECK_DIR)/slvt_swap.log
+
+check-util-fails:
+	@mkdir -p $(CHECK_DIR)
+	@test -s $(CHECK_DEF) || { echo "FAIL not run: no DEF at $(CHECK_DEF)"; exit 1; }
+	@sed -f tests/cases/util_far_row.sed $(CHECK_DEF) > $(CHECK_DIR)/util_far_row.def
+	@if scripts/check_layout.sh utilization $(CHECK_DIR)/util_far_row.def > $(CHECK_DIR)/util_far_row.log; then \
+	  echo "utilization check passed a DEF with a row moved 400 um north"; exit 1; \
+	fi
+	@grep "^FAIL" $(CHECK_DIR)/util_far_row.log
+
+# The RTL drives every scan output low, as an unstitched netlist does.
+check-scan-shift-fails:
+	@if scripts/check_sim.sh tests/scan_shift_tb.sv rtl $(CHECK_DIR)/scan_shift/rtl.log > /dev/null; then \
+	  echo "scan shift check passed the RTL, whose chains are open"; exit 1; \
+	fi
+	@grep -m 1 "^FAIL chain" $(CHECK_DIR)/scan_shift/rtl.log
+
+check-faults:
+	@failed=""; \
+	for check in $(CHECK_FAULTS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "fault targets failed:$$failed"; exit 1; fi; \
+	echo "every check rejects its fault"
