@@ -162,7 +162,7 @@ module lmc_out_buffer #(
       ac_last  <= 1'b0;
       sb_count <= 16'd0;
     end else begin
-      if (port_free)
+      if (port_free && (skid_valid[0] || beat_push))
         {port_count, ac_last, ac_data} <= skid_valid[0] ? skid_beat[0] : beat_in;
       if (take && ac_last)
         sb_count <= port_count;

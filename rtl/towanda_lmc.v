@@ -1,6 +1,6 @@
 // Towanda-LMC top level: AV1 coefficient level-map encoder.
 module towanda_lmc #(
-  parameter LANES = 8
+  parameter LANES = 6
 ) (
   input          clk,
   input          rst_n,
