@@ -3,3 +3,7 @@ place_01,place,44.1,0.0,-6.4,,,
 place_02,place,62.6,0.0,-6.4,,,25241
 place_03,place,64.5,0.0,-6.4,,,25265
 place_04,place,65.5,0.0,-6.3,,,25896
+cts_01,cts,33.2,0.0,15.0,,,26156
+route_01,route,68.2,0.0,13.2,8,0,26244
+cts_02,cts,33.8,0.0,15.0,,,25538
+route_02,route,50.6,0.0,13.1,0,0,25615

@@ -1,0 +1,59 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# CORNERS
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+foreach lib $fast_libs {
+  if {$lib ni $slow_libs} {
+    read_liberty $lib
+  }
+}
+
+set final_dir $build_dir/final
+file mkdir $final_dir
+read_db $build_dir/eco/$design.odb
+set ::clock_tree_built 1
+read_constraints $sdc_file
+define_scene slow -liberty $slow_libs
+define_scene fast -liberty $fast_libs
+source $platform_dir/setRC.tcl
+
+# CHECKS
+check_placement -verbose
+check_supply_pins
+set antenna_violations [check_antennas -report_file $final_dir/antenna.rpt]
+if {$antenna_violations > 0} {
+  error "$antenna_violations antenna violations, see $final_dir/antenna.rpt"
+}
+foreach report [list $build_dir/route/drc.rpt $build_dir/eco/drc.rpt] {
+  if {[file exists $report] && [file size $report] > 0} {
+    error "the router left violations, see $report"
+  }
+}
+
+# OUTPUTS
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $final_dir/$design.odb
+write_def $final_dir/$design.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $final_dir/$design.v
+write_sdc -map_hpins $final_dir/$design.sdc
+
+# EXTRACTED TIMING
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $final_dir/$design.spef
+read_spef $final_dir/$design.spef
+
+set report [open $final_dir/timing.rpt w]
+puts $report "mode func, extracted parasitics, propagated clocks"
+foreach scene {slow fast} {
+  puts $report [format "%-5s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %7.1f ps" $scene \
+    [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+    [sta::worst_slack -min -scene $scene]]
+}
+close $report
+report_clock_latency -digits 1 > $final_dir/latency.rpt
+report_clock_skew -digits 1 > $final_dir/skew.rpt
+report_checks -path_delay max -digits 1 -fields {slew cap fanout} > $final_dir/setup.rpt
+report_checks -path_delay min -digits 1 -fields {slew cap fanout} > $final_dir/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $final_dir/electrical.rpt
+report_design_area

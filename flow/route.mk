@@ -1,0 +1,64 @@
+CTS_DIR := build/cts
+ROUTE_DIR := build/route
+FINAL_DIR := build/final
+VIEWS_DIR := build/views
+ECO_DIR := build/eco
+VIEW_CORNERS := slow fast typical
+VIEW_MODES := func mbist scan_shift scan_capture
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+# STAGES
+$(CTS_DIR)/towanda_lmc.odb: flow/cts.tcl $(PLACE_DIR)/towanda_lmc.odb $(FUNC_SDC)
+	$(call run_stage,cts,$(CTS_DIR)/cts.log,$(FUNC_SDC),func)
+
+$(ROUTE_DIR)/towanda_lmc.odb: flow/route.tcl $(CTS_DIR)/towanda_lmc.odb
+	$(call run_stage,route,$(ROUTE_DIR)/route.log,$(FUNC_SDC),func)
+
+$(ECO_DIR)/towanda_lmc.odb: flow/eco.tcl $(ROUTE_DIR)/towanda_lmc.odb
+	$(call run_stage,eco,$(ECO_DIR)/eco.log,$(FUNC_SDC),func)
+
+$(FINAL_DIR)/towanda_lmc.odb: flow/finish.tcl $(ECO_DIR)/towanda_lmc.odb
+	$(call run_stage,finish,$(FINAL_DIR)/finish.log,$(FUNC_SDC),func)
+
+$(FINAL_DIR)/towanda_lmc.def $(FINAL_DIR)/towanda_lmc.v $(FINAL_DIR)/towanda_lmc.spef: $(FINAL_DIR)/towanda_lmc.odb
+	@test -s $@
+
+$(FINAL_DIR)/towanda_lmc.gds: flow/gds.py $(FINAL_DIR)/towanda_lmc.def
+	@echo "stage gds"
+	@DEF=$(abspath $(FINAL_DIR)/towanda_lmc.def) GDS=$(abspath $@) \
+	  $(KLAYOUT_PYTHON) flow/gds.py > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; rm -f $@; exit 1; }
+
+# VIEWS
+# Each Liberty view is written in a session that has only its own corner
+# loaded, and each mode's constraints in a session of their own.
+define run_view
+	@mkdir -p $(VIEWS_DIR)
+	@rm -f $@
+	@echo "stage views, $(1)"
+	@$(FLOW_ENV) SDC=$(abspath $(2)) MODE=$(3) CORNER=$(4) $(PNR_RUN) flow/views.tcl < /dev/null > $(VIEWS_DIR)/views_$(1).log 2>&1 \
+	  && test -s $@ || { tail -40 $(VIEWS_DIR)/views_$(1).log; rm -f $@; exit 1; }
+endef
+
+$(VIEWS_DIR)/towanda_lmc_%.lib: flow/views.tcl $(FINAL_DIR)/towanda_lmc.odb $(FINAL_DIR)/towanda_lmc.spef
+	$(call run_view,$*,$(FUNC_SDC),func,$*)
+
+$(VIEWS_DIR)/towanda_lmc_%.sdc: flow/views.tcl $(FINAL_DIR)/towanda_lmc.odb constraints/%.sdc
+	$(call run_view,$*,constraints/$*.sdc,$*,)
+
+$(VIEWS_DIR)/towanda_lmc.lef: $(VIEWS_DIR)/towanda_lmc_slow.lib
+	@test -s $@
+
+# PICTURE
+runs/layout.png: $(FINAL_DIR)/towanda_lmc.def flow/picture.tcl
+	DEF=$(abspath $(FINAL_DIR)/towanda_lmc.def) PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -exit flow/picture.tcl < /dev/null > $(FINAL_DIR)/picture.log 2>&1
+
+.PHONY: cts route eco final gds views layout-picture
+cts: $(CTS_DIR)/towanda_lmc.odb
+route: $(ROUTE_DIR)/towanda_lmc.odb
+eco: $(ECO_DIR)/towanda_lmc.odb
+final: $(FINAL_DIR)/towanda_lmc.def $(FINAL_DIR)/towanda_lmc.v $(FINAL_DIR)/towanda_lmc.spef
+gds: $(FINAL_DIR)/towanda_lmc.gds
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/towanda_lmc_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/towanda_lmc_$(mode).sdc) $(VIEWS_DIR)/towanda_lmc.lef
+layout-picture: runs/layout.png

@@ -1,0 +1,70 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# CORNERS
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+foreach lib $fast_libs {
+  if {$lib ni $slow_libs} {
+    read_liberty $lib
+  }
+}
+
+file mkdir $build_dir/route
+read_db $build_dir/cts/$design.odb
+set ::clock_tree_built 1
+read_constraints $sdc_file
+define_scene slow -liberty $slow_libs
+define_scene fast -liberty $fast_libs
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-$signal_top_layer -clock M5-$signal_top_layer
+
+# GLOBAL ROUTE
+# M6 is the only horizontal signal layer over the macros, so the upper
+# layers keep their whole capacity and the lower ones give up a fifth for
+# pin access. With a quarter on M2 to M4 and a tenth above, the channel
+# mouths south of the level plane overflowed by 8 gcell edges.
+set_global_routing_layer_adjustment M2-M4 0.20
+set_global_routing_layer_adjustment M5-$signal_top_layer 0.0
+
+proc route_globally {report} {
+  file delete $report
+  global_route -congestion_report_file $report -verbose
+  if {[file exists $report] && [file size $report] > 0} {
+    error "global route overflows, see $report"
+  }
+}
+
+route_globally $build_dir/route/congestion.rpt
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 5 -skip_pin_swap
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+route_globally $build_dir/route/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# DETAILED ROUTE
+detailed_route -output_drc $build_dir/route/drc.rpt -droute_end_iter 64 -verbose 1
+
+# ANTENNAS
+# The kit's technology LEF carries no antenna rules, so the check is kept
+# only to stop the stage should a later kit release add them.
+set antenna_violations [check_antennas -report_file $build_dir/route/antenna.rpt]
+if {$antenna_violations > 0} {
+  error "$antenna_violations antenna violations, see $build_dir/route/antenna.rpt"
+}
+
+# FILL
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+check_supply_pins
+
+write_db $build_dir/route/$design.odb
+write_def $build_dir/route/$design.def
