@@ -32,7 +32,7 @@ $(FLOORPLAN_DIR)/towanda_lmc_pins.odb: flow/pins.tcl $(FLOORPLAN_DIR)/towanda_lm
 $(FLOORPLAN_DIR)/towanda_lmc_pdn.odb: flow/pdn.tcl $(FLOORPLAN_DIR)/towanda_lmc_pins.odb
 	$(call run_stage,pdn,$(FLOORPLAN_DIR)/pdn.log,$(FUNC_SDC),func)
 
-$(PLACE_DIR)/towanda_lmc.odb: flow/place.tcl $(FLOORPLAN_DIR)/towanda_lmc_pdn.odb $(FUNC_SDC)
+$(PLACE_DIR)/towanda_lmc.odb: flow/place.tcl flow/scan_stitch.tcl $(FLOORPLAN_DIR)/towanda_lmc_pdn.odb $(FUNC_SDC)
 	$(call run_stage,place,$(PLACE_DIR)/place.log,$(FUNC_SDC),func)
 
 $(PLACE_DIR)/towanda_lmc.def: $(PLACE_DIR)/towanda_lmc.odb
@@ -85,3 +85,6 @@ runs/place.png: $(PLACE_DIR)/towanda_lmc.def flow/picture.tcl
 	  openroad -no_init -no_splash -gui -exit flow/picture.tcl < /dev/null > build/place/picture.log 2>&1
 
 place-picture: runs/place.png
+
+include flow/scan.mk
+include flow/route.mk

@@ -12,12 +12,20 @@ set_routing_layers -signal M2-$signal_top_layer -clock M2-$signal_top_layer
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# SCAN CHAINS
+source [file join $flow_dir scan_stitch.tcl]
+
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
 detailed_placement
 improve_placement
+
+# SCAN CHAIN BRANCHES
+mend_chain_branches
+detailed_placement
+check_chain_branches
 check_placement -verbose
 global_connect
 check_supply_pins

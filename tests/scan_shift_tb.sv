@@ -178,7 +178,8 @@ module scan_shift_tb;
     #20.0;
 
     // Scan mode stays on while SCAN_MODE is the current instruction, with
-    // TCK stopped in Run-Test/Idle.
+    // TCK stopped in Run-Test/Idle. The TAP leaves Test-Logic-Reset first.
+    tap_step(1'b0, 1'b0);
     ir_scan(IR_SCAN_MODE);
     #20.0;
 
