@@ -8,7 +8,8 @@ SDC := $(wildcard constraints/*.sdc)
 
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/towanda_lmc.toml
-SIGNOFF_RUN = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4
+SIGNOFF_JOBS ?= 4
+SIGNOFF_RUN = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 include tools/tools.mk
 include flow/flow.mk
