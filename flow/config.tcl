@@ -64,6 +64,10 @@ set mesh_pitch 6.0
 
 # PLACEMENT
 set place_density 0.60
+set channel_density 50.0
+
+# ROUTE
+set route_overflow_limit 4
 
 # CHECKS
 set utilization_band {0.47 0.56}

@@ -9,6 +9,31 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-$signal_top_layer -clock M2-$signal_top_layer
 
+# CHANNEL DENSITY
+# The level plane's channels carry both pin faces of a pair, and a channel
+# filled to the global density overflowed its horizontal tracks at global
+# route. Each gap between two macros of a group is held to half density.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set macro_boxes [lsort -integer -index 0 $macro_boxes]
+foreach left [lrange $macro_boxes 0 end-1] right [lrange $macro_boxes 1 end] {
+  set gap [expr {([lindex $right 0] - [lindex $left 2]) / double($dbu)}]
+  if {$gap > 2.0 && $gap <= $plane_channel + 1.0} {
+    set bottom [expr {max([lindex $left 1], [lindex $right 1])}]
+    set top [expr {min([lindex $left 3], [lindex $right 3])}]
+    set blockage [odb::dbBlockage_create $block [lindex $left 2] $bottom [lindex $right 0] $top]
+    $blockage setSoft
+    $blockage setMaxDensity $channel_density
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 

@@ -26,11 +26,30 @@ set_routing_layers -signal M2-$signal_top_layer -clock M5-$signal_top_layer
 set_global_routing_layer_adjustment M2-M4 0.20
 set_global_routing_layer_adjustment M5-$signal_top_layer 0.0
 
+proc count_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set handle [open $report]
+  set count [regexp -all {violation type} [read $handle]]
+  close $handle
+  return $count
+}
+
+# A few gcell edges over by one track at the macro corners are left to the
+# detailed router, which must then end with no violation at all. More than
+# route_overflow_limit edges stops the stage, since that is congestion the
+# floorplan or placement has to answer.
 proc route_globally {report} {
+  global route_overflow_limit
   file delete $report
   global_route -congestion_report_file $report -verbose
-  if {[file exists $report] && [file size $report] > 0} {
-    error "global route overflows, see $report"
+  set edges [count_violations $report]
+  if {$edges > $route_overflow_limit} {
+    error "global route overflows on $edges gcell edges, see $report"
+  }
+  if {$edges > 0} {
+    puts "global route leaves $edges overflowing gcell edges to detailed routing, see $report"
   }
 }
 
@@ -51,6 +70,10 @@ report_tns
 
 # DETAILED ROUTE
 detailed_route -output_drc $build_dir/route/drc.rpt -droute_end_iter 64 -verbose 1
+set route_violations [count_violations $build_dir/route/drc.rpt]
+if {$route_violations > 0} {
+  error "$route_violations detailed routing violations, see $build_dir/route/drc.rpt"
+}
 
 # ANTENNAS
 # The kit's technology LEF carries no antenna rules, so the check is kept

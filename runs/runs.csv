@@ -8,3 +8,4 @@ route_01,route,68.2,0.0,13.2,8,0,26244
 cts_02,cts,33.8,0.0,15.0,,,25538
 route_02,route,50.6,0.0,13.1,0,0,25615
 scan_01,place,76.5,0.0,-6.3,,,24937
+route_03,route,77.3,0.0,14.0,1,0,25255

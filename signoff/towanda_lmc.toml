@@ -1,4 +1,4 @@
-include = "signoff/towanda_lmc.limits.toml"
+include = ["signoff/towanda_lmc.limits.toml", "signoff/towanda_lmc_bumps.toml"]
 design = "design.json"
 
 [files]
