@@ -383,3 +383,89 @@ Test
   collar compares its own read data and keeps its own fail flag.
 - The TAP gives IDCODE, BYPASS, BIST_START, BIST_STATUS and SCAN_MODE. The
   manufacturer field of IDCODE is zero, for chip integration to set.
+
+Floorplan
+---------
+
+The block is a 5:1 strip between motion search (north) and the loop filter
+(south), with the data flowing west to east. The quantizer link enters on
+the west edge, the coder link leaves on the east edge, and the AXI4-Lite,
+TAP and scan ports sit on the north edge at its west end. ``clk`` and
+``rst_n`` enter at the middle of the north edge.
+
+The outline is derived from the synthesized netlist at 50% utilization,
+counting standard cells, taps and macros over the core as the sign-off
+report does. With six lanes (``route_03``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - um2
+   * - standard cells
+     - 11,084
+   * - scan flops over plain flops
+     - 1,215
+   * - taps
+     - 321
+   * - macros (8 x 16.72 x 84.0 and 16.72 x 42.0 um)
+     - 11,938
+   * - core at 50%
+     - 49,367
+
+At 5:1 this gives a core of 496.9 x 99.4 um and a die of 501.2 x 103.7 um,
+with 2.16 um for the pins on every side. The core is well above the 86 um
+that upright macros need, so the macros stand upright (R0 and MY only) and
+keep the direction of their M4 pins and supply stripes. The plan's estimate
+of 6,800 um2 of cells was low because the RTL holds about 16,700 flops
+against the 10,000 planned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um, core)
+     - contents
+   * - 0 to 68
+     - ingest at the west edge, registers, TAP, BIST sequencer and scan
+       port buffers in the north-west corner
+   * - 68 to 199
+     - level plane: three mirrored pairs of 256x128 macros, pins facing
+       across 10 um channels that hold the read steering, the BIST collars
+       and the hold buffers, each channel held to half density in placement
+   * - 199 to 380
+     - reverse lanes and window, forward lanes, packer
+   * - 380 to 447
+     - line buffer (north) and the two output buffer macros, pins facing
+       west across 8 um channels
+   * - 447 to 497
+     - coder-link stage at the east edge
+
+The macros stand 1 um inside the core's south edge (the line buffer 1 um
+inside its north edge), and a band of about 14 um above the south-aligned
+groups carries the clock trunk and the east-west traffic that does not
+take M6 over the macros. M6 is the only horizontal signal layer above the
+macros, with 1,312 tracks over 84 um, so only selected read ports, never
+raw macro outputs, cross a group.
+
+The clock trunk starts under the ``clk`` pin and runs east and west along
+the north band to eight taps, and the tree builder works below the taps.
+The taps are balanced to within 10 ps, and the SRAM clock pins hang on the
+register tree. ``s_axi_aclk`` is a small tree in the north-west corner,
+delayed to the core tree's latency there.
+
+Power
+-----
+
+VDD and VSS run as M1 and M2 rails on the rows, straps on M5, M6 and M7,
+and a mesh on M8 and M9 fed from bumps on a 50 um grid, VDD and VSS
+alternating. Each bump's footprint on M9 is the source for the drop
+analysis. The SRAMs' M4 supply stripes are crossed by M5 straps in a macro
+grid. We count every SRAM at one access per cycle (6 mW per 256x128 and
+3.5 mW per 256x64, 51.5 mW in all), which is the BIST condition and a safe
+bound for the functional one. The limit is 3% at 1.25 times the dense
+workload's power, and static drop is linear in current, so we judge 2.4% at
+the workload's own power.
+
+The flow's own estimate at placement (164 mW at the slow corner, activity
+0.2 on the inputs) gave 1.24% on VDD and 1.76% on VSS. The sign-off figure
+comes from the workload's simulated activity on the routed database.

@@ -61,5 +61,12 @@ report_design_area
 report_worst_slack -max
 report_tns
 
+# The channel limits have done their work on the placement. A soft blockage
+# with a density is written to DEF with both keywords, which DEF readers
+# refuse, so they go before the database is saved.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 write_db $build_dir/place/$design.odb
 write_def $build_dir/place/$design.def
