@@ -13,6 +13,7 @@ fi
 
 rm -f "$BUILD/obj/Vtowanda_lmc_tb"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+  --x-assign unique --x-initial unique \
   --top-module towanda_lmc_tb -Mdir "$BUILD/obj" -j 2 \
   tb/lmc_fault_pkg.sv $RTL \
   tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
@@ -26,6 +27,7 @@ fi
 
 # RUNS
 # One argument list runs alone, for example: tb/run_bench.sh +test=stalls +seed=7
+# START=2 START_SEED=N begins from random flop and memory contents, START=1 from all ones.
 if [ $# -gt 0 ]; then
   set -- "$*"
 else
@@ -40,7 +42,8 @@ for run in "$@"; do
   log="$BUILD/logs/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$BUILD/obj/Vtowanda_lmc_tb" $run +period_ns=1 > "$log" 2>&1
+  "$BUILD/obj/Vtowanda_lmc_tb" +verilator+rand+reset+${START:-0} +verilator+seed+${START_SEED:-1} \
+    $run +period_ns=1 > "$log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=FAIL
   last=$(grep -v '^- ' "$log" | tail -n 1)

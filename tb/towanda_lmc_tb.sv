@@ -151,7 +151,7 @@ module towanda_lmc_tb;
 
   // DUT PORTS
   logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
+  logic         rst_n = 1'b1;
   logic         q_valid = 1'b0;
   logic         q_header = 1'b0;
   logic [127:0] q_data = '0;
@@ -164,7 +164,7 @@ module towanda_lmc_tb;
   wire          ac_link_up;
 
   logic         s_axi_aclk = 1'b0;
-  logic         s_axi_aresetn = 1'b0;
+  logic         s_axi_aresetn = 1'b1;
   logic         s_axi_awvalid = 1'b0;
   wire          s_axi_awready;
   logic [11:0]  s_axi_awaddr = '0;
@@ -184,7 +184,7 @@ module towanda_lmc_tb;
   wire  [1:0]   s_axi_rresp;
 
   logic         tap_tck = 1'b0;
-  logic         tap_trst_n = 1'b0;
+  logic         tap_trst_n = 1'b1;
   logic         tap_tms = 1'b1;
   logic         tap_tdi = 1'b0;
   wire          tap_tdo;
@@ -1066,7 +1066,10 @@ module towanda_lmc_tb;
       fail($sformatf("Capture-IR shifted out %b, expected %b", captured, IR_CAPTURE));
   endtask
 
-  task automatic dr_scan(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+  // pause_after > 0 leaves Shift-DR after that many bits for two cycles in
+  // Pause-DR and comes back through Exit2-DR.
+  task automatic dr_scan(input int length, input logic [63:0] data_in, output logic [63:0] data_out,
+                         input int pause_after = 0);
     logic tdo;
     data_out = '0;
     leave_tap_reset();
@@ -1074,8 +1077,14 @@ module towanda_lmc_tb;
     tap_step(1'b0, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
     for (int i = 0; i < length; i++) begin
-      tap_step(i == length - 1, data_in[i], tdo);
+      tap_step(i == length - 1 || i == pause_after - 1, data_in[i], tdo);
       data_out[i] = tdo;
+      if (i == pause_after - 1 && i != length - 1) begin
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+      end
     end
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
@@ -1163,7 +1172,11 @@ module towanda_lmc_tb;
     end
   endtask
 
+  // The resets start high and fall a moment later. A reset that is low
+  // from time 0 makes no falling edge, so flops cleared only by that edge
+  // (the TAP's, with TCK stopped) would keep their random start.
   task automatic power_up();
+    #(period_ns * 0.2);
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
     tap_trst_n = 1'b0;
@@ -1399,6 +1412,7 @@ module towanda_lmc_tb;
 
   // REGISTER RESET
   task automatic test_reg_reset();
+    logic [31:0] data;
     logic [1:0] response;
     bit aborted;
     ready_pct = 90;
@@ -1457,9 +1471,16 @@ module towanda_lmc_tb;
     register_reset_pulse(3);
     reg_expect(REG_SCRATCH, 32'd0);
 
+    // LAT_MAX belongs to the core, so a register reset must keep it
+    reg_read(REG_LAT_MAX, data);
     start_register_monitor();
     wait_stream_done(40000);
     stop_register_monitor();
+    register_reset_pulse(4);
+    reg_read(REG_LAT_MAX, data);
+    if (data == 32'd0 || data > LATENCY_MAX)
+      fail($sformatf("LAT_MAX %0d after traffic and a register reset, expected 1 to %0d", data,
+                     LATENCY_MAX));
     check_counters();
   endtask
 
@@ -1480,6 +1501,12 @@ module towanda_lmc_tb;
     tap_idle(1);
     ir_scan(IR_IDCODE);
     expect_idcode("IDCODE from the first TCK edge");
+
+    // a data scan through Pause-DR
+    ir_scan(IR_IDCODE);
+    dr_scan(40, 64'h0000_0000_0000_005A, captured, 13);
+    if (captured[39:0] !== {8'h5A, IDCODE_VALUE})
+      fail($sformatf("IDCODE scan through Pause-DR read %h", captured[39:0]));
 
     // register lengths
     ir_scan(IR_IDCODE);
@@ -1694,6 +1721,7 @@ module towanda_lmc_tb;
     check_counters();
 
     // a TMS reset clears the request as well
+    link_must_stay_up = 1'b0;
     run_bist(1'b0, status, elapsed);
     if (status[9:1] !== 9'd0)
       fail($sformatf("BIST fail flags %b with no fault", status[9:1]));
@@ -1777,13 +1805,14 @@ module towanda_lmc_tb;
     reg_expect(REG_ID, ID_VALUE);
 
     // unmapped addresses
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 6; i++) begin
       logic [11:0] address;
-      address = (i == 0) ? 12'h020 : (i == 1) ? 12'h03C : (i == 2) ? 12'h800 : 12'hFFC;
+      address = (i == 0) ? 12'h020 : (i == 1) ? 12'h03C : (i == 2) ? 12'h800 : (i == 3) ? 12'hFFC
+                : (i == 4) ? 12'h00A : 12'h005;
       axi_read(address, data, response, aborted);
       if (aborted || response !== RESP_SLVERR || data !== 32'd0)
         fail($sformatf("read of unmapped 0x%03h: response %0d data %h", address, response, data));
-      axi_write(address, 32'hFFFF_FFFF, 4'hF, i - 2, response, aborted);
+      axi_write(address, 32'hFFFF_FFFF, 4'hF, i % 4 - 2, response, aborted);
       if (aborted || response !== RESP_SLVERR)
         fail($sformatf("write of unmapped 0x%03h: response %0d", address, response));
     end
@@ -1807,6 +1836,7 @@ module towanda_lmc_tb;
                        read_accept_cycle, write_accept_cycle));
     end
     reg_expect(REG_SCRATCH, 32'h0C0F_FEE0);
+    overlapped_writes(32'h1111_2222, 32'h3333_4444);
 
     // ERRORS from an out-of-range header, cleared by writing one
     header_only_superblock();
@@ -1895,6 +1925,91 @@ module towanda_lmc_tb;
     ready_pct = 100;
     wait_link_up(400);
     reg_expect(REG_ERRORS, 32'd0);
+  endtask
+
+  // Two writes of SCRATCH whose data come ahead of their addresses. The
+  // second data word is offered as soon as the first is taken, and must not
+  // take the place of the first before that write is answered.
+  task automatic overlapped_writes(input logic [31:0] first, input logic [31:0] second);
+    bit data_taken;
+    bit second_taken;
+    bit address_taken;
+    bit response_taken;
+    int waited;
+    while (axi_write_busy)
+      @(posedge s_axi_aclk);
+    axi_write_busy = 1'b1;
+    axi_align();
+
+    // first data word
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = first;
+    s_axi_wstrb = 4'hF;
+    data_taken = 1'b0;
+    for (waited = 0; waited < 100 && !data_taken; waited++) begin
+      axi_to_sample();
+      data_taken = s_axi_wready === 1'b1;
+      axi_to_drive();
+    end
+
+    // second data word, then the first address
+    s_axi_wdata = second;
+    second_taken = 1'b0;
+    address_taken = 1'b0;
+    response_taken = 1'b0;
+    s_axi_bready = 1'b1;
+    for (waited = 0; waited < 200 && !response_taken; waited++) begin
+      if (waited == 4 && !address_taken) begin
+        s_axi_awvalid = 1'b1;
+        s_axi_awaddr = REG_SCRATCH;
+      end
+      axi_to_sample();
+      if (s_axi_wvalid && s_axi_wready === 1'b1)
+        second_taken = 1'b1;
+      if (s_axi_awvalid && s_axi_awready === 1'b1)
+        address_taken = 1'b1;
+      if (s_axi_bvalid === 1'b1)
+        response_taken = 1'b1;
+      axi_to_drive();
+      if (second_taken)
+        s_axi_wvalid = 1'b0;
+      if (address_taken)
+        s_axi_awvalid = 1'b0;
+    end
+    s_axi_bready = 1'b0;
+    s_axi_awvalid = 1'b0;
+    if (!data_taken || !response_taken)
+      fail("no response to a write whose data came first");
+    reg_expect(REG_SCRATCH, first);
+
+    // second address
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = REG_SCRATCH;
+    s_axi_wvalid = !second_taken;
+    s_axi_bready = 1'b1;
+    address_taken = 1'b0;
+    response_taken = 1'b0;
+    for (waited = 0; waited < 200 && !response_taken; waited++) begin
+      axi_to_sample();
+      if (s_axi_wvalid && s_axi_wready === 1'b1)
+        second_taken = 1'b1;
+      if (s_axi_awvalid && s_axi_awready === 1'b1)
+        address_taken = 1'b1;
+      if (s_axi_bvalid === 1'b1)
+        response_taken = 1'b1;
+      axi_to_drive();
+      if (second_taken)
+        s_axi_wvalid = 1'b0;
+      if (address_taken)
+        s_axi_awvalid = 1'b0;
+    end
+    s_axi_bready = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    axi_write_busy = 1'b0;
+    if (!response_taken)
+      fail("no response to the second of two overlapped writes");
+    reg_expect(REG_SCRATCH, second);
   endtask
 
   // Two luma 4x4 blocks with eob 0 in one superblock: the first with a
