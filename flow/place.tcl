@@ -49,6 +49,30 @@ improve_placement
 
 # SCAN CHAIN BRANCHES
 mend_chain_branches
+
+# Stitching a chain again leaves the repair buffers of its old links with
+# no load. They are removed, and so is any buffer that this leaves idle.
+set idle_found 1
+while {$idle_found} {
+  set idle_found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output_net [[$inst findITerm Y] getNet]
+    if {$output_net ne "NULL" && ([llength [$output_net getITerms]] > 1 || [llength [$output_net getBTerms]] > 0)} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      $term disconnect
+    }
+    odb::dbInst_destroy $inst
+    if {$output_net ne "NULL"} {
+      odb::dbNet_destroy $output_net
+    }
+    set idle_found 1
+  }
+}
 detailed_placement
 check_chain_branches
 check_placement -verbose
