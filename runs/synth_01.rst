@@ -78,6 +78,11 @@ ceiling of 4, as the plan derives. The latency sits at its bound of 8 with
 no margin: the reverse pass's staging FIFO of 8 groups is then exactly full
 in the worst stall, which the packer's assertions check in every run.
 
+After the integration fixes (the level plane without its input register
+stage and a smaller packer write queue) the same synthesis gives 79,655
+cells at eight lanes and 76,481 at six (16,736 flops, 0.8% SLVT), with
+the reverse pass at 24,048 cells. The choice stands.
+
 The cell count is far above the plan's estimate because the plan counted
 about 10,000 flops and the RTL has 17,900. This grows the outline from the
 planned 440 x 88 um to about 505 x 101 um at 50% (see ``place_01``).
