@@ -67,7 +67,7 @@ signoff: bumps-check $(NETLIST) $(FINAL_DIR)/towanda_lmc.def $(FINAL_DIR)/towand
 
 # CONTINUOUS INTEGRATION
 ci-function:
-	$(SIGNOFF_RUN) --only lock,design,bench --out build/signoff/ci_function
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage --out build/signoff/ci_function
 
 ci-mutants:
 	$(SIGNOFF_RUN) --only mutants --out build/signoff/ci_mutants

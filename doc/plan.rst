@@ -469,3 +469,15 @@ the workload's own power.
 The flow's own estimate at placement (164 mW at the slow corner, activity
 0.2 on the inputs) gave 1.24% on VDD and 1.76% on VSS. The sign-off figure
 comes from the workload's simulated activity on the routed database.
+
+RTL freeze
+----------
+
+The RTL is frozen at the six-lane netlist of the first full pass
+(``route_03``). The outline that 50% utilization gives on its measured
+area is a core of 496.9 x 99.4 um inside a die of 501.2 x 103.7 um, 5:1,
+with the quantizer link on the west edge, the coder link on the east edge,
+and the register, TAP and scan ports on the north edge at its west end.
+From here on an RTL change needs a reason from a report, a review finding
+or a failing test, and the outline changes only with the area it is
+derived from.
