@@ -6,18 +6,28 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(DEF)
 
-# Cells are under a pixel at this size, so the picture shows their density
-# with the macros on top.
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Layers/*" visible false
+# Cells are under a pixel at this size, so a placement shows their density
+# with the macros on top. A routed layout shows its wires from M2 to M7
+# instead, with the supply mesh hidden so that the signal routing is seen.
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
-gui::set_heatmap Placement ShowLegend 0
-gui::set_heatmap Placement GridX 5
-gui::set_heatmap Placement GridY 5
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+if {[info exists ::env(ROUTED)]} {
+  gui::set_display_controls "Layers/*" visible false
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+} else {
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_heatmap Placement ShowLegend 0
+  gui::set_heatmap Placement GridX 5
+  gui::set_heatmap Placement GridY 5
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
-  -width 1600 $::env(PICTURE)
+  -width [expr {[info exists ::env(ROUTED)] ? 1000 : 1600}] $::env(PICTURE)

@@ -50,7 +50,7 @@ $(VIEWS_DIR)/towanda_lmc.lef: $(VIEWS_DIR)/towanda_lmc_slow.lib
 
 # PICTURE
 runs/layout.png: $(FINAL_DIR)/towanda_lmc.def flow/picture.tcl
-	DEF=$(abspath $(FINAL_DIR)/towanda_lmc.def) PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	ROUTED=1 DEF=$(abspath $(FINAL_DIR)/towanda_lmc.def) PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -exit flow/picture.tcl < /dev/null > $(FINAL_DIR)/picture.log 2>&1
 
 .PHONY: cts route eco final gds views layout-picture
