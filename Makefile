@@ -1,3 +1,4 @@
+SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR ?= /tmp
 
@@ -69,8 +70,20 @@ signoff: bumps-check $(NETLIST) $(FINAL_DIR)/towanda_lmc.def $(FINAL_DIR)/towand
 ci-function:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage --out build/signoff/ci_function
 
+# The sign-off command can start a bench script while another of its own
+# workers still holds it open for writing ("Text file busy"), a race in the
+# command and not a verdict. Such a run is repeated once, and any other
+# failure, or the same one twice, fails CI.
 ci-mutants:
-	$(SIGNOFF_RUN) --only mutants --out build/signoff/ci_mutants
+	@mkdir -p build/signoff
+	@$(SIGNOFF_RUN) --only mutants --out build/signoff/ci_mutants 2>&1 | tee build/signoff/ci_mutants.log; \
+	  status=$${PIPESTATUS[0]}; \
+	  if [ $$status -ne 0 ] && grep -q "Text file busy" build/signoff/ci_mutants.log; then \
+	    echo "mutants: the bench did not start (Text file busy), running again"; \
+	    $(SIGNOFF_RUN) --only mutants --out build/signoff/ci_mutants; \
+	  else \
+	    exit $$status; \
+	  fi
 
 ci: ci-function ci-mutants
 	$(MAKE) synth place equiv-place early place-check place-check-fails
