@@ -92,6 +92,6 @@ Verilog are used as installed on the machine.
 checks and the mutants, synthesis, the flow through placement, the
 equivalence of the synthesized netlist with the RTL and of the placed
 netlist with the synthesized one, the early sign-off on the placed DEF, and
-the floorplan check with its planted faults. A clean-clone run took about
-19 minutes before coverage was added. `build/` should be a link to a
+the floorplan check with its planted faults. A clean-clone run took 24
+minutes with a full sign-off running beside it on the same machine. `build/` should be a link to a
 folder outside the checkout, and everything in it is rebuilt by make.
