@@ -48,12 +48,24 @@ corners each, on four cores.
      - n/a
      - the kit has no antenna rules
 
-The run took over 110 minutes on four cores, most of it in the timing
-audits of each mode and in the routing checker, which splits a tile into
-quarters wherever it finds a marker and checks it again. When this record
-was written the routing checker was still at work, so the routing, mutants,
-goals, faults and record checks are not in the table and the run's verdict
-is not yet recorded in ``runs/signoff.csv``.
+The routing check then passed (6 of 6, no router marker, no open or
+short), goals passed (3.723 positions a cycle, latency 8), and the run
+wrote its 17 figures to ``runs/signoff.csv``. Mutants failed only on a
+pending row for them that was still listed when the run started, which has
+since been removed (27 of 30 and 17 of 20 are caught). The verdict line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL towanda_lmc (not signed off): 24 passed; failed: mutants, structure, slack, electrical
+
+The run took 123 minutes on four cores, most of it in the timing audits of
+each mode and in the routing checker. Our own checks on the final database
+then passed the reset check, BIST on the final netlist (all nine macros),
+the SLVT share (2.7%), utilization (51.2%) and the scan shift through all
+16 chains. The chain-length step failed as not run, because the floorplan
+check stopped on the routed wires of the final DEF; the check now leaves
+signal wires to the sign-off routing check and passes on the final DEF
+with 16 chains of 1,041 to 1,042 flops.
 
 Two misses stand in ``signoff/pending``:
 

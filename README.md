@@ -22,8 +22,8 @@ to GDS and hand-off views with `make`, and the first full sign-off run
 (`signoff_01`) has been made on that database in all four modes.
 Figures below name the run that made them: `bench` is the sign-off
 command's bench check on the RTL, `signoff_01` the full sign-off run,
-`route_03` the flow's own extraction, `place_05` the placement of the
-clean-clone CI run, and `checks_01` our own scripts.
+`place_05` the placement that CI rebuilds, and `synth_01` the trial
+synthesis. Our own checks ran after `signoff_01` on its database.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -31,15 +31,15 @@ clean-clone CI run, and `checks_01` our own scripts.
 | hold, SS and FF | >= 0 ps | +13 ps func and mbist (FF); -55 ps on 2 scan_in paths in the scan modes | signoff_01 |
 | port registers against the mean clock arrival | 30 ps | met (clocks check) | signoff_01 |
 | slew, capacitance, fanout | Liberty and SDC | met; 38 ports have no buffer | signoff_01 |
-| SLVT share | <= 35% | 0.8% | synthesis, checks_01 |
+| SLVT share | <= 35% | 2.7% of the final netlist | signoff_01 (own check) |
 | utilization at RTL freeze | 50% | 50.6% | place_05 |
 | static IR drop at the workload's power | <= 2.4% | passes | signoff_01 |
 | scan chain lengths | within 1% | 1,041 to 1,042 flops (0.1%) | place_05 |
 | sustained dense-level rate | >= 3.2 positions a cycle | 3.723 | bench |
 | read-to-buffer latency | <= 8 cycles | 8 | bench |
-| BIST on all nine macros, final netlist | within 20,000 cycles | 2,640 to 2,940 cycles, all pass | checks_01 |
+| BIST on all nine macros, final netlist | within 20,000 cycles | all nine pass, done within 2,940 cycles | signoff_01 (own check) |
 | cells | <= 100,000 | 76,481 (synthesis) | synth_01 |
-| mutants caught | 85% / 70% | 27 of 30, 17 of 20 | bench mutants (CI) |
+| mutants caught | 85% / 70% | 27 of 30, 17 of 20 | CI mutant run |
 | coverage | 90% lines and branches | 98.4% / 95.7% | signoff_01 |
 
 The block is not signed off. The misses of `signoff_01` stand in
