@@ -93,3 +93,8 @@ min = 3.2
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8
+
+# the outline fixed at RTL freeze by 50% utilization: die 501.2 x 103.7 um
+[[goal]]
+figure = "die_area_um2"
+max = 51962
