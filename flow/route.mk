@@ -48,17 +48,39 @@ $(VIEWS_DIR)/towanda_lmc_%.sdc: flow/views.tcl $(FINAL_DIR)/towanda_lmc.odb cons
 $(VIEWS_DIR)/towanda_lmc.lef: $(VIEWS_DIR)/towanda_lmc_slow.lib
 	@test -s $@
 
+# CHAIN ORDER
+$(VIEWS_DIR)/towanda_lmc_chains.txt: flow/chain_order.tcl $(FINAL_DIR)/towanda_lmc.odb
+	$(call run_stage,chain_order,$(VIEWS_DIR)/chain_order.log,$(FUNC_SDC),func)
+
+# The walk must refuse a copy of the final layout in which one register
+# flop's scan input is moved onto the net of scan_in[3].
+chains-view-fails: $(FINAL_DIR)/towanda_lmc.def flow/chain_order.tcl tests/cases/moved_scan_input.sed
+	@mkdir -p build/check
+	@rm -f build/check/moved_scan_input_chains.txt
+	@sed -f tests/cases/moved_scan_input.sed $(FINAL_DIR)/towanda_lmc.def > build/check/moved_scan_input.def
+	@if cmp -s build/check/moved_scan_input.def $(FINAL_DIR)/towanda_lmc.def; then \
+	  echo "fault moved_scan_input changed nothing"; exit 1; \
+	fi
+	@DEF=$(abspath build/check/moved_scan_input.def) CHAIN_VIEW=$(abspath build/check/moved_scan_input_chains.txt) \
+	  $(FLOW_ENV) $(PNR_RUN) flow/chain_order.tcl < /dev/null > build/check/moved_scan_input.log 2>&1 || true
+	@if test -s build/check/moved_scan_input_chains.txt; then \
+	  echo "chain view passed a layout with a scan input moved onto scan_in[3]"; exit 1; \
+	fi
+	@grep -q "^FAIL chain 3: branches" build/check/moved_scan_input.log
+	@grep "^FAIL" build/check/moved_scan_input.log
+
 # PICTURE
 runs/layout.png: $(FINAL_DIR)/towanda_lmc.def flow/picture.tcl
 	ROUTED=1 DEF=$(abspath $(FINAL_DIR)/towanda_lmc.def) PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -exit flow/picture.tcl < /dev/null > $(FINAL_DIR)/picture.log 2>&1
 
-.PHONY: cts route eco final gds views layout-picture
+.PHONY: cts route eco final gds views chains-view-fails layout-picture
 cts: $(CTS_DIR)/towanda_lmc.odb
 route: $(ROUTE_DIR)/towanda_lmc.odb
 eco: $(ECO_DIR)/towanda_lmc.odb
 final: $(FINAL_DIR)/towanda_lmc.def $(FINAL_DIR)/towanda_lmc.v $(FINAL_DIR)/towanda_lmc.spef
 gds: $(FINAL_DIR)/towanda_lmc.gds
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/towanda_lmc_$(corner).lib) \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/towanda_lmc_$(mode).sdc) $(VIEWS_DIR)/towanda_lmc.lef
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/towanda_lmc_$(mode).sdc) $(VIEWS_DIR)/towanda_lmc.lef \
+  $(VIEWS_DIR)/towanda_lmc_chains.txt
 layout-picture: runs/layout.png
