@@ -22,6 +22,14 @@ check-bist-rtl:
 check-bist-netlist:
 	@scripts/check_sim.sh tests/bist_netlist_tb.sv $(BIST_NETLIST) $(CHECK_DIR)/bist/netlist.log
 
+# The netlist runs BIST clean and then once for each macro with a stuck read
+# bit planted in it, from the list of macro, scope, bit and value.
+BIST_STUCK_BITS ?= tests/cases/bist_stuck_bits.txt
+
+.PHONY: bist-table bist-table-fails
+bist-table:
+	@scripts/bist_table.sh $(BIST_NETLIST) $(BIST_STUCK_BITS) $(CHECK_DIR)/bist_table.txt
+
 # CELL FLAVOURS
 check-slvt:
 	@python3 scripts/check_slvt.py $(SLVT_DESIGN)
@@ -77,6 +85,17 @@ check-bist-fails:
 	  echo "BIST check passed a run held to 2,000 cycles"; exit 1; \
 	fi
 	@grep "^FAIL BIST took" $(CHECK_DIR)/bist/slow.log
+
+# A list that plants the faults of the two output buffer banks under each
+# other's numbers stands for crossed fail flags.
+bist-table-fails:
+	@mkdir -p $(CHECK_DIR)
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bist-table \
+	    BIST_STUCK_BITS=tests/cases/bist_stuck_crossed.txt CHECK_DIR=$(CHECK_DIR)/bist_table_fault \
+	    > $(CHECK_DIR)/bist_table_crossed.log 2>&1; then \
+	  echo "BIST table passed with the bank faults under each other's numbers"; exit 1; \
+	fi
+	@grep "^macro [78] .*FAIL$$" $(CHECK_DIR)/bist_table_crossed.log
 
 check-slvt-fails:
 	@mkdir -p $(CHECK_DIR)
