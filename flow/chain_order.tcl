@@ -66,6 +66,38 @@ proc next_elements {net} {
   return $found
 }
 
+# A latch's clock is traced back through the tree's buffers, inverters and
+# gates to its port.
+proc clock_port {iterm} {
+  for {set step 0} {$step < 64} {incr step} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return none
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver {}
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        set driver [$load getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return none
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set iterm [$driver findITerm CLK]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
+      set iterm [$driver findITerm A]
+    } else {
+      return none
+    }
+  }
+  return none
+}
+
 proc element_name {element} {
   lassign $element kind object
   return [expr {$kind eq "port" ? [$object getName] : "$kind [$object getName]"}]
@@ -134,7 +166,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set inverted [expr {!$inverted}]
     } else {
       incr latches
-      lappend lines [format "       latch    %-56s %-22s %s" $name $cell [polarity $inverted]]
+      lappend lines [format "       latch    %-56s %-22s %-8s on %s" $name $cell [polarity $inverted] [clock_port [$object findITerm CLK]]]
       set output_pin Q
     }
     set net [[$object findITerm $output_pin] getNet]
@@ -183,7 +215,8 @@ lassign $totals flops latches link_inverters
 file mkdir [file dirname $view]
 set stream [open $view.part w]
 puts $stream "# scan chains of $design in shift order, walked from the connections of $source_name"
-puts $stream "# flops are numbered from scan_in; the last column is the bit held at that point against the bit at scan_in"
+puts $stream "# flops are numbered from scan_in, the polarity column gives the bit held at that point against the bit at scan_in,"
+puts $stream "# and a lockup latch names the clock port that it is open on while low"
 puts $stream [format "# %d chains, %d scan flops, %d lockup latches, %d link inverters" $scan_chains $flops $latches $link_inverters]
 puts $stream ""
 puts -nonewline $stream [join $chain_text "\n"]
