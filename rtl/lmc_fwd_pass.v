@@ -299,6 +299,10 @@ module lmc_fwd_pass (
       left_merged[8*position +: 8] = left_write_mask[position] ? context_value : left_units[8*position +: 8];
   end
 
+  // Third 3 is never ready, and word step 3 writes zero.
+  wire [3:0]   ready_by_third = {1'b0, third_ready};
+  wire [255:0] above_padded   = {64'd0, above_merged};
+
   // BLOCK SEQUENCER
   always @(posedge clk) begin
     if (rst) begin
@@ -328,7 +332,7 @@ module lmc_fwd_pass (
 
       case (state)
         S_WAIT: begin
-          if (third_ready[fwd_hdr_third]) begin
+          if (ready_by_third[fwd_hdr_third]) begin
             header       <= fwd_hdr;
             fwd_rd_third <= fwd_hdr_third;
             word_step    <= 2'd0;
@@ -412,7 +416,7 @@ module lmc_fwd_pass (
           lb_ce     <= 1'b1;
           lb_we     <= 1'b1;
           lb_addr   <= word_address + {6'd0, word_step};
-          lb_wdata  <= above_merged[64*word_step +: 64];
+          lb_wdata  <= above_padded[64*word_step +: 64];
           word_step <= word_step + 2'd1;
           if (word_step == word_last) begin
             if (last_area) begin

@@ -287,7 +287,8 @@ module lmc_ingest (
 
   wire head_hdr    = head_valid & head_header;
   wire head_level  = head_valid & ~head_header;
-  wire third_avail = third_free_q[fill_third];
+  wire [3:0] free_by_third = {1'b0, third_free_q};   // third 3 is never free
+  wire third_avail = free_by_third[fill_third];
 
   wire early_hdr  = head_hdr & block_open;
   wire orphan     = head_level & ~block_open;

@@ -347,9 +347,10 @@ module lmc_level_plane #(
   assign fwd_rd_data = fwd_mux;
 
   // ASSERTIONS
-  wire rev_target_ok = (rev_rd_third != 2'd3) && third_state[rev_rd_third][1];
-  wire fwd_target_ok = (fwd_rd_third != 2'd3) && third_state[fwd_rd_third][1];
-  wire wr_target_ok  = (ing_wr_third != 2'd3) && (third_state[ing_wr_third] == FILLING);
+  wire [7:0] state_by_third = {FREE, third_state[2], third_state[1], third_state[0]};   // third 3 reads as FREE
+  wire rev_target_ok = (rev_rd_third != 2'd3) && state_by_third[2*rev_rd_third + 1];
+  wire fwd_target_ok = (fwd_rd_third != 2'd3) && state_by_third[2*fwd_rd_third + 1];
+  wire wr_target_ok  = (ing_wr_third != 2'd3) && (state_by_third[2*ing_wr_third +: 2] == FILLING);
 
   always @(posedge clk) begin
     if (!rst) begin
@@ -359,11 +360,11 @@ module lmc_level_plane #(
         else $error("forward read of third %0d, which is not ready", fwd_rd_third);
       a_write_filling: assert (!ing_wr_en || wr_target_ok)
         else $error("write to third %0d, which is not filling", ing_wr_third);
-      a_rev_done_ready: assert (!rev_done || ((rev_done_third != 2'd3) && third_state[rev_done_third][1]))
+      a_rev_done_ready: assert (!rev_done || ((rev_done_third != 2'd3) && state_by_third[2*rev_done_third + 1]))
         else $error("reverse done for third %0d, which is not ready", rev_done_third);
-      a_fwd_done_ready: assert (!fwd_done || ((fwd_done_third != 2'd3) && third_state[fwd_done_third][1]))
+      a_fwd_done_ready: assert (!fwd_done || ((fwd_done_third != 2'd3) && state_by_third[2*fwd_done_third + 1]))
         else $error("forward done for third %0d, which is not ready", fwd_done_third);
-      a_open_free: assert (!ing_open || ((ing_area_third != 2'd3) && third_state[ing_area_third] == FREE))
+      a_open_free: assert (!ing_open || ((ing_area_third != 2'd3) && state_by_third[2*ing_area_third +: 2] == FREE))
         else $error("open of third %0d, which is not free", ing_area_third);
     end
   end

@@ -125,7 +125,8 @@ module lmc_rev_pass #(
   wire [3:0]  eob_class  = (hdr_eob <= 11'd2) ? hdr_eob[3:0] : 4'd2 + eob_log;
   wire [2:0]  multisize  = log_width + log_height - 3'd4;
   wire [3:0]  eob_shift  = eob_log - 4'd1;
-  wire        eob_extra  = eob_less[eob_shift];
+  wire [15:0] eob_padded = {5'd0, eob_less};     // shift 15 (eob of 1 or 2) reads 0
+  wire        eob_extra  = eob_padded[eob_shift];
   wire [7:0]  eob_bits   = eob_less[7:0] & ((8'd1 << eob_shift) - 8'd1);
   wire [15:0] eob_first  = {4'd2, 1'b0, eob_class, multisize, hdr_class != 2'd0, 3'd0};
   wire [15:0] eob_second = {4'd2, 1'b1, eob_extra, 2'd0, eob_bits};
@@ -143,6 +144,8 @@ module lmc_rev_pass #(
 
   assign rev_blk_start = start_plain || start_coded;
 
+  wire [3:0] ready_by_third = {1'b0, third_ready};   // third 3 is never ready
+
   always @(posedge clk) begin
     if (rst) begin
       state <= S_THIRD;
@@ -152,7 +155,7 @@ module lmc_rev_pass #(
     end else begin
       case (state)
         S_THIRD:
-          if (third_ready[third])
+          if (ready_by_third[third])
             state <= S_HEADER;
         S_HEADER:
           state <= S_BLOCK;
