@@ -423,11 +423,20 @@ module lmc_ingest (
   end
 
   // ASSERTIONS
+`ifndef SYNTHESIS
+  // A run can start from random register contents, so the checks wait until
+  // reset has been asserted and released.
+  reg reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       a_credit_bound: assert (credit_count <= 5'd16) else $error("credit count above the FIFO depth");
       a_fifo_bound:   assert (fifo_count <= 5'd16) else $error("FIFO count above its depth");
     end
   end
+`endif
 
 endmodule

@@ -352,8 +352,16 @@ module lmc_level_plane #(
   wire fwd_target_ok = (fwd_rd_third != 2'd3) && state_by_third[2*fwd_rd_third + 1];
   wire wr_target_ok  = (ing_wr_third != 2'd3) && (state_by_third[2*ing_wr_third +: 2] == FILLING);
 
+`ifndef SYNTHESIS
+  // A run can start from random register contents, so the checks wait until
+  // reset has been asserted and released.
+  reg reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       a_rev_read_ready: assert (!rev_rd_req || rev_target_ok)
         else $error("reverse read of third %0d, which is not ready", rev_rd_third);
       a_fwd_read_ready: assert (!fwd_rd_take || fwd_target_ok)
@@ -368,5 +376,6 @@ module lmc_level_plane #(
         else $error("open of third %0d, which is not free", ing_area_third);
     end
   end
+`endif
 
 endmodule

@@ -182,11 +182,20 @@ module lmc_out_buffer #(
   end
 
   // ASSERTIONS
+`ifndef SYNTHESIS
+  // A run can start from random register contents, so the checks wait until
+  // reset has been asserted and released.
+  reg reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(stage_push && stage_used == STAGE_DEPTH[PW:0]));
       assert (!(beat_push && skid_valid[1] && !port_free));
     end
   end
+`endif
 
 endmodule

@@ -506,8 +506,16 @@ module lmc_packer #(
   end
 
   // ASSERTIONS
+`ifndef SYNTHESIS
+  // A run can start from random register contents, so the checks wait until
+  // reset has been asserted and released.
+  reg reset_seen = 1'b0;
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       if (rev_sample)
         assert (rev_latency <= 4'd8);
       if (fwd_ent_valid)
@@ -523,5 +531,6 @@ module lmc_packer #(
         assert (record_used != 3'd4);
     end
   end
+`endif
 
 endmodule

@@ -4,9 +4,10 @@ BIST_NETLIST ?= $(NETLIST)
 SLVT_DESIGN ?= $(firstword $(wildcard $(CHECK_DEF)) $(NETLIST))
 
 CHECKS := check-reset check-bist-netlist check-slvt check-util check-chains check-scan-shift
-CHECK_FAULTS := check-reset-fails check-bist-fails check-slvt-fails check-util-fails check-scan-shift-fails
+CHECK_FAULTS := check-reset-fails check-bist-fails check-slvt-fails check-util-fails check-scan-shift-fails \
+  check-random-start-fails
 
-.PHONY: check-all check-faults check-bist-rtl check-scan-shift-bench $(CHECKS) $(CHECK_FAULTS)
+.PHONY: check-all check-faults check-bist-rtl check-scan-shift-bench check-random-start $(CHECKS) $(CHECK_FAULTS)
 
 # RESET
 # The RTL runs first, so that a fault there is not blamed on synthesis.
@@ -48,6 +49,41 @@ check-scan-shift:
 # be seen to pass before the real chains exist.
 check-scan-shift-bench:
 	@scripts/check_sim.sh tests/scan_shift_tb.sv tests/cases/scan_stub.v $(CHECK_DIR)/scan_shift/stub.log +max_length=256
+
+# RANDOM START
+# The testbench runs on the RTL from random flop and memory contents, once
+# per seed, and every run must end in BENCH PASS with no assertion failed.
+# About half of the seeds start with an ingest count above 16.
+RANDOM_START_RTL ?= rtl
+RANDOM_START_DIR ?= $(CHECK_DIR)/random_start
+RANDOM_START_TESTS := workload core_reset
+RANDOM_START_SEEDS := 1 2 3 4 5 6 7 8
+
+check-random-start:
+	@rm -rf $(RANDOM_START_DIR)
+	@mkdir -p $(RANDOM_START_DIR)
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	  --x-assign unique --x-initial unique \
+	  --top-module towanda_lmc_tb -Mdir $(RANDOM_START_DIR)/obj -j 2 \
+	  tb/lmc_fault_pkg.sv $(patsubst rtl/%,$(RANDOM_START_RTL)/%,$(RTL)) \
+	  tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
+	  tb/cells/lmc_cell_models.v tb/towanda_lmc_tb.sv > $(RANDOM_START_DIR)/build.log 2>&1; \
+	  test -x $(RANDOM_START_DIR)/obj/Vtowanda_lmc_tb || { echo "FAIL not run: bench build failed, see $(RANDOM_START_DIR)/build.log"; exit 1; }
+	@failed=0; \
+	for test in $(RANDOM_START_TESTS); do \
+	  for seed in $(RANDOM_START_SEEDS); do \
+	    log=$(RANDOM_START_DIR)/$$test.$$seed.log; \
+	    $(RANDOM_START_DIR)/obj/Vtowanda_lmc_tb +verilator+rand+reset+2 +verilator+seed+$$seed \
+	      +test=$$test +period_ns=1 > $$log 2>&1; \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then \
+	      echo "PASS $$test seed $$seed"; \
+	    else \
+	      echo "FAIL $$test seed $$seed"; grep -m 2 'BENCH FAIL\|%Error\|Assertion failed' $$log | sed 's/^/    /'; \
+	      failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
+	done; \
+	test $$failed -eq 0
 
 # ALL CHECKS
 # Every check runs even when an earlier one fails, and each is timed.
@@ -120,6 +156,20 @@ check-scan-shift-fails:
 	  echo "scan shift check passed the RTL, whose chains are open"; exit 1; \
 	fi
 	@grep -m 1 "^FAIL chain" $(CHECK_DIR)/scan_shift/rtl.log
+
+# The ingest assertions of this copy act from the first clock edge, before
+# reset has cleared the FIFO and credit counts.
+check-random-start-fails:
+	@rm -rf $(CHECK_DIR)/random_start_fault
+	@mkdir -p $(CHECK_DIR)/random_start_fault
+	@cp -r rtl $(CHECK_DIR)/random_start_fault/rtl
+	@sed -i -f tests/cases/assert_before_reset.sed $(CHECK_DIR)/random_start_fault/rtl/lmc_ingest.v
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-random-start \
+	    RANDOM_START_RTL=$(CHECK_DIR)/random_start_fault/rtl RANDOM_START_DIR=$(CHECK_DIR)/random_start_fault/runs \
+	    > $(CHECK_DIR)/random_start_fault/check.log 2>&1; then \
+	  echo "random start check passed an RTL whose ingest assertions ignore reset"; exit 1; \
+	fi
+	@grep -m 1 "Assertion failed in towanda_lmc_tb.dut.u_ingest" $(CHECK_DIR)/random_start_fault/check.log
 
 check-faults:
 	@failed=""; \

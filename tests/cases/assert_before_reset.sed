@@ -1,0 +1,1 @@
+s/if (reset_seen && !rst) begin/if (!rst) begin/
