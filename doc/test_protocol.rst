@@ -1,0 +1,399 @@
+Towanda-LMC test protocol
+=========================
+
+Towanda-LMC is tested by full scan in 16 chains and by a March C- BIST on
+its nine SRAM macros. Both are reached through the IEEE 1149.1 TAP, which
+selects scan mode and starts and reads BIST. Every flop is a scan flop
+except the TAP's own flops, the asynchronous pair of each reset
+synchronizer and the first stage of each two-flop synchronizer. The chain
+and BIST figures below come from run ``test_01`` (``runs/test_01.rst``).
+
+Test access port
+----------------
+
+The instruction register is 4 bits long and Capture-IR loads 0101. The
+instruction and data registers shift least significant bit first. TDI and TMS are sampled on the
+rising edge of ``tap_tck`` and TDO changes on the falling edge, and the
+tester samples TDO on the rising edge. TCK runs at 50 MHz (20 ns), and the
+constraints give ``tap_tms``, ``tap_tdi`` and ``tap_tdo`` 8 ns of
+that period outside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+     - Capture-DR
+     - Update-DR
+   * - IDCODE
+     - 0001
+     - 32 bits
+     - 0x17A4_C001
+     -
+   * - BIST_START
+     - 0010
+     - 1 bit
+     - the BIST request
+     - sets the BIST request to the shifted bit
+   * - BIST_STATUS
+     - 0011
+     - 10 bits
+     - done and the nine fail flags
+     -
+   * - SCAN_MODE
+     - 0100
+     - 1 bit (bypass)
+     - 0
+     - 
+   * - BYPASS
+     - 1111 and every unlisted code
+     - 1 bit
+     - 0
+     -
+
+IDCODE holds version 1, part number 0x7A4C and manufacturer 0, which chip
+integration sets. ``tap_trst_n`` low, or five TCK cycles with TMS high,
+puts the TAP in Test-Logic-Reset, selects IDCODE and clears both the BIST
+request and scan mode. The TAP's flops are cleared by ``tap_trst_n``
+directly, so the reset acts with TCK stopped.
+
+The sequence below loads an instruction from reset. An IR scan cannot
+start in Test-Logic-Reset, where the first two TMS ones keep the TAP, and
+the sequence therefore moves it to Run-Test/Idle first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TCK edge
+     - TMS
+     - TDI
+     - state after the edge
+     - TDO sampled
+   * - before the first
+     -
+     -
+     - Test-Logic-Reset (``tap_trst_n`` pulsed low, TCK still)
+     -
+   * - 1
+     - 0
+     -
+     - Run-Test/Idle
+     -
+   * - 2, 3
+     - 1, 1
+     -
+     - Select-DR-Scan, Select-IR-Scan
+     -
+   * - 4, 5
+     - 0, 0
+     -
+     - Capture-IR, Shift-IR
+     -
+   * - 6 to 9
+     - 0, 0, 0, 1
+     - code bits 0 to 3
+     - Shift-IR, then Exit1-IR after edge 9
+     - 1, 0, 1, 0 (the captured 0101)
+   * - 10
+     - 1
+     -
+     - Update-IR
+     -
+   * - 11
+     - 0
+     -
+     - Run-Test/Idle, new instruction current
+     -
+
+A data register scan from Run-Test/Idle takes TMS 1, 0, 0 to reach
+Shift-DR, then one edge for each bit with TMS 1 on the last, then TMS 1 for
+Update-DR and TMS 0 back to Run-Test/Idle. A DR scan right after reset
+reads IDCODE.
+
+Scan mode
+---------
+
+Scan mode is on from edge 11 of an IR scan that loads SCAN_MODE (0100),
+and stays on while that instruction is current. The tester then stops TCK
+low in Run-Test/Idle and keeps ``tap_trst_n`` high. Scan mode opens both
+clock gates of the core, and every scan flop then sees every pulse.
+
+Clocks and ports
+~~~~~~~~~~~~~~~~
+
+``clk`` and ``s_axi_aclk`` are driven together at 100 MHz, in phase, in
+both shift and capture. The ``scan_shift`` and ``scan_capture`` constraints
+time them as a 10 ns clock and a generated clock of it divided by one, with
+TCK defined at 20 ns and held still. ``scan_en`` is active high, with 1
+shifting the chains and 0 capturing.
+
+.. list-table:: One 10 ns scan cycle
+   :header-rows: 1
+
+   * - event
+     - time after the rising edge
+   * - ``clk`` and ``s_axi_aclk`` rise
+     - 0 ns
+   * - both fall
+     - 5 ns
+   * - ``scan_in`` and every other input may change
+     - 1 to 4 ns
+   * - ``scan_out`` and every other output are strobed
+     - 6 ns up to the next rising edge
+
+The constraints allow inputs to change from 0 to 4 ns after the edge and
+outputs to take up to 6 ns. We keep input changes 1 ns clear of the edge,
+because hold from ``scan_in`` to the first flop of two chains failed by
+55 ps in ``signoff_01``. Because ``scan_en`` is held by case analysis in
+both modes and never timed, it is changed only while both clocks are low,
+at least one full period before the next rising edge.
+
+A pattern runs as follows:
+
+1. Set ``scan_en`` to 1.
+2. Shift 1,042 cycles, the length of the longest chain. Chains 8 to 15 are
+   one flop shorter and take one pad bit first, so that every chain is
+   loaded on the same cycle.
+3. Set ``scan_en`` to 0 and apply the primary inputs of the pattern.
+4. Pulse ``clk`` and ``s_axi_aclk`` once, together.
+5. Set ``scan_en`` to 1 and shift out the response while the next pattern
+   is shifted in. ``scan_out`` shows the last flop of each chain before
+   the first shift edge.
+
+Resets in scan mode
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - in scan mode
+   * - ``tap_trst_n``
+     - must stay high, since a low level clears scan mode at once
+   * - ``rst_n``
+     - held high. The asynchronous pair of ``u_core_reset`` is bypassed,
+       the port feeds ``u_core_reset.hold[0]`` and the core's reset comes
+       from ``u_core_reset.hold[1]``. Both are scan flops, so a pattern
+       sets the core reset by loading ``hold[1]``.
+   * - ``s_axi_aresetn``
+     - held high, and handled by ``u_axi_reset.hold[0]`` and ``hold[1]``
+       in the same way for the register domain
+
+Outside the chains
+~~~~~~~~~~~~~~~~~~
+
+- The TAP's flops and its ten status synchronizers are on TCK and keep
+  their values while TCK is still.
+- The asynchronous pairs of the two reset synchronizers are bypassed in
+  scan mode.
+- ``u_mbist.u_request_sync.meta`` is a plain flop on ``clk``. It samples
+  the BIST request, which the TAP reset has cleared, and holds 0 after the
+  first pulse.
+- The nine SRAM macros are clocked by every shift and capture pulse. Their
+  enables, addresses and data come from scan flops through logic, and
+  shifting and capture can write them. Their read data must be taken as
+  unknown, and their contents are undefined after scan.
+
+Scan mode ends with ``tap_trst_n`` low or five TCK cycles with TMS high.
+The flops then hold pattern data, so both core and register resets are
+applied before the block is used again.
+
+Scan chains
+-----------
+
+The chains are cut from the placement along the strip and stitched from
+each flop's QN to the next flop's SI. ASAP7's scan flop (``SDFH``) has only
+a QN output, and the bit inverts at every flop. Repair has also put
+inverters into some links. In ``test_01`` they stand in runs of two or
+four within a link, and flop k of every chain holds the ``scan_in`` bit
+true for odd k and inverted for even k. A lockup latch (``DLL``), open
+while its clock is low, stands wherever a chain passes between ``clk`` and
+``s_axi_aclk`` flops or between the west and east halves of the ``clk``
+trunk. A latch adds no shift cycle.
+
+.. list-table:: Chains of the final database, run ``test_01``
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - lockup latches
+     - link inverters
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - 1,042
+     - 0
+     - 4
+     - true
+   * - 1
+     - 1,042
+     - 1 (``scan_lockup_1_0`` on ``clk``, after flop 1,000, into the register domain)
+     - 0
+     - true
+   * - 2
+     - 1,042
+     - 1 (``scan_lockup_2_0`` on ``s_axi_aclk``, after flop 86, out of the register domain)
+     - 16
+     - true
+   * - 3
+     - 1,042
+     - 0
+     - 16
+     - true
+   * - 4
+     - 1,042
+     - 0
+     - 4
+     - true
+   * - 5
+     - 1,042
+     - 0
+     - 2
+     - true
+   * - 6
+     - 1,042
+     - 1 (``scan_lockup_6_0`` on ``clk``, after flop 603, west to east half)
+     - 2
+     - true
+   * - 7
+     - 1,042
+     - 0
+     - 12
+     - true
+   * - 8 to 12
+     - 1,041
+     - 0
+     - 4
+     - inverted
+   * - 13
+     - 1,041
+     - 0
+     - 0
+     - inverted
+   * - 14
+     - 1,041
+     - 0
+     - 6
+     - inverted
+   * - 15
+     - 1,041
+     - 0
+     - 18
+     - inverted
+
+The chains hold 16,664 flops and 3 lockup latches in all. The chain order
+view gives every element of every chain with the polarity of the bit that
+it holds against the bit at ``scan_in``. A flop whose polarity matches its
+chain's ``scan_out`` entry unloads true, and any other flop unloads
+inverted. Flop k of a chain of n flops reaches ``scan_out`` after n - k
+shift edges.
+
+The view is ``build/views/towanda_lmc_chains.txt``, written by
+``flow/chain_order.tcl`` as part of ``make views``. The script reads the
+final database and follows the real connections from each ``scan_in``
+through SI pins, link buffers, inverters and latches to ``scan_out``, and
+it fails when a chain is broken, branches, ends at another chain's port, or
+leaves a scan flop out. ``make chains-view-fails`` shows it refusing a copy
+of the final DEF in which one flop's SI is moved onto ``scan_in[3]``. The
+start of chain 1 and its latch, from ``test_01``:
+
+.. code-block:: text
+
+   chain 1 scan_in[1] to scan_out[1]: length 1042, lockup latches 1, link inverters 0, scan_out true
+          port     scan_in[1]                                                                      true
+        1 flop     u_ingest.fifo_mem\[5\]\[62\]$_DFFE_PP_                   SDFHx1_ASAP7_75t_R     true
+        2 flop     u_ingest.fifo_mem\[5\]\[23\]$_DFFE_PP_                   SDFHx1_ASAP7_75t_R     inverted
+   ...
+     1000 flop     u_ingest.fifo_mem\[6\]\[64\]$_DFFE_PP_                   SDFHx1_ASAP7_75t_R     inverted
+          latch    scan_lockup_1_0                                          DLLx2_ASAP7_75t_R      true     on clk
+     1001 flop     u_regs.scratch\[18\]$_DFFE_PP_                           SDFHx1_ASAP7_75t_R     true
+   ...
+     1042 flop     u_regs.w_data\[28\]$_DFFE_PP_                            SDFHx1_ASAP7_75t_R     inverted
+          port     scan_out[1]                                                                     true
+
+The chain order changes with every layout run, so patterns are generated
+from the view of the database that is taped out.
+
+BIST
+----
+
+BIST runs March C- (w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, r0) on
+all nine macros in parallel from one sequencer. Each macro's collar
+compares every bit of each read against the expected all-zero or all-one
+word and keeps its own fail flag. BIST runs under the ``mbist``
+constraints, with ``clk`` at 1.0 GHz and ``s_axi_aclk`` at 500 MHz,
+``rst_n`` high, scan mode off and TCK running for the status read.
+
+To start BIST:
+
+1. Load BIST_START (0010) and scan a 1 into its data register. Update-DR
+   raises the BIST request.
+2. The core sees the rising edge through a synchronizer, drops
+   ``q_link_up`` and waits 8 cycles and until the ingest, the level plane,
+   both passes and the output buffer are empty. The coder must keep
+   ``ac_ready`` high until the output buffer has drained.
+3. The sequencer runs for 2,624 ``clk`` cycles, which are ten operations
+   on each of 256 addresses and 64 idle cycles that let the last compares
+   reach the flags. ``ac_link_up`` is low meanwhile.
+
+A request that is cleared before the start is taken is dropped. Another run
+needs the request scanned to 0 and then to 1. A TAP reset clears the
+request but lets a run in progress finish, and a core reset stops BIST and
+clears done and the flags. The macros' contents are undefined after a run.
+
+To read the result, load BIST_STATUS (0011) and scan 10 bits. The status
+reaches the TAP through two TCK synchronizer stages and is about two TCK
+periods old when captured. The sequencer holds the flags steady for more
+than two TCK periods before it raises done, and a capture with done set
+therefore carries the final flags.
+
+.. list-table:: BIST_STATUS
+   :header-rows: 1
+
+   * - bit
+     - meaning
+   * - 0
+     - done, held until the next start
+   * - 1 to 6
+     - fail flags of the level plane macros: third 0 even and odd, third 1 even and odd, third 2 even and odd
+   * - 7
+     - fail flag of the line buffer macro
+   * - 8, 9
+     - fail flags of the output buffer macros, bank 0 and bank 1
+
+A passing run reads 0x001. A failing macro sets its own flag next to done,
+and the flag says only that some read of that macro missed. No address or
+bit is kept. The tester polls BIST_STATUS until done is set. With the core
+idle at the request, it can instead wait 3,000 ``clk`` cycles and read
+once.
+
+In ``test_01`` the final netlist ran BIST once clean and once with a stuck
+read bit planted in each macro (``make bist-table``). Done was not yet set
+at the capture 2,640 cycles after the request and was set at the one
+2,940 cycles after it, in every run.
+
+.. list-table:: BIST on the final netlist, run ``test_01``
+   :header-rows: 1
+
+   * - planted fault
+     - BIST_STATUS read
+   * - none
+     - 0x001
+   * - macro 0, level plane third 0 even, bit 5 stuck at 1
+     - 0x003
+   * - macro 1, third 0 odd, bit 122 stuck at 0
+     - 0x005
+   * - macro 2, third 1 even, bit 64 stuck at 1
+     - 0x009
+   * - macro 3, third 1 odd, bit 0 stuck at 0
+     - 0x011
+   * - macro 4, third 2 even, bit 127 stuck at 1
+     - 0x021
+   * - macro 5, third 2 odd, bit 90 stuck at 0
+     - 0x041
+   * - macro 6, line buffer, bit 63 stuck at 1
+     - 0x081
+   * - macro 7, output buffer bank 0, bit 17 stuck at 0
+     - 0x101
+   * - macro 8, output buffer bank 1, bit 37 stuck at 1
+     - 0x201
