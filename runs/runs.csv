@@ -11,3 +11,6 @@ scan_01,place,76.5,0.0,-6.3,,,24937
 route_03,route,77.3,0.0,14.0,1,0,25255
 place_05,place,76.5,0.0,-6.3,,,24965
 signoff_01,signoff,171.4,0.0,-54.6,,0,24965
+test_01,views,,,,,,
+test_01,bist,,,,,,
+test_01,scan_shift,,,,,,
