@@ -26,17 +26,17 @@ set block [ord::get_db_block]
 # end the search, so a flop's own fanout does not count as a branch.
 proc next_elements {net} {
   set found {}
-  set queue [list [list $net 0 {}]]
+  set queue [list [list $net {}]]
   set steps 0
   while {[llength $queue] > 0} {
     set queue [lassign $queue entry]
-    lassign $entry net inverted inverters
+    lassign $entry net inverters
     if {[incr steps] > 4096} {
       error "the fanout of [$net getName] does not end"
     }
     foreach bterm [$net getBTerms] {
       if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName]]} {
-        lappend found [list port $bterm $inverted $inverters]
+        lappend found [list port $bterm $inverters]
       }
     }
     foreach iterm [$net getITerms] {
@@ -47,18 +47,18 @@ proc next_elements {net} {
       set master_name [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
       if {[string match SDF* $master_name] && $pin eq "SI"} {
-        lappend found [list flop $inst $inverted $inverters]
+        lappend found [list flop $inst $inverters]
       } elseif {[string match DLL* $master_name] && $pin eq "D"} {
-        lappend found [list latch $inst $inverted $inverters]
+        lappend found [list latch $inst $inverters]
       } elseif {[regexp {^(BUF|HB)} $master_name] && $pin eq "A"} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
-          lappend queue [list $output $inverted $inverters]
+          lappend queue [list $output $inverters]
         }
       } elseif {[regexp {^(INV|CKINV)} $master_name] && $pin eq "A"} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
-          lappend queue [list $output [expr {!$inverted}] [concat $inverters [list $inst]]]
+          lappend queue [list $output [concat $inverters [list $inst]]]
         }
       }
     }
@@ -139,7 +139,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set fault "branches at [$net getName] to [join [lmap element $found {element_name $element}] {, }]"
       break
     }
-    lassign [lindex $found 0] kind object link_inverted inverters
+    lassign [lindex $found 0] kind object inverters
     foreach inverter $inverters {
       set inverted [expr {!$inverted}]
       lappend lines [format "       inverter %-56s %-22s %s" [$inverter getName] [[$inverter getMaster] getName] [polarity $inverted]]
