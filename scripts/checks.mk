@@ -179,3 +179,80 @@ check-faults:
 	done; \
 	if [ -n "$$failed" ]; then echo "fault targets failed:$$failed"; exit 1; fi; \
 	echo "every check rejects its fault"
+
+# HAND-OFF VIEWS
+# Each Liberty view is timed on a top of its own, with the abstract, and held
+# to OpenSTA on the final netlist, its corner's libraries and the SPEF. Each
+# SDC view is held to its source constraints on the final database.
+VIEW_CHECK_DIR ?= $(CHECK_DIR)/views
+VIEW_CHECK_ENV = FINAL_DIR=$(abspath $(FINAL_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) OUT_DIR=$(abspath $(VIEW_CHECK_DIR))
+STA_RUN = sta -no_init -no_splash -exit
+
+.PHONY: check-views check-views-fails view-latency
+
+# The router and OpenSTA can end with status 0 after an error, so a step
+# passes only on its own PASS line.
+check-views: views
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@failed=""; \
+	for corner in $(VIEW_CORNERS); do \
+	  rm -f $(VIEW_CHECK_DIR)/flat_$$corner.txt; \
+	  STEP=flat CORNER=$$corner $(VIEW_CHECK_ENV) $(STA_RUN) scripts/check_views.tcl < /dev/null > $(VIEW_CHECK_DIR)/flat_$$corner.log 2>&1; \
+	  STEP=model CORNER=$$corner $(VIEW_CHECK_ENV) $(PNR) scripts/check_views.tcl < /dev/null > $(VIEW_CHECK_DIR)/model_$$corner.log 2>&1; \
+	  grep -E '^(PASS|FAIL)' $(VIEW_CHECK_DIR)/model_$$corner.log; \
+	  if grep -q '^FAIL' $(VIEW_CHECK_DIR)/model_$$corner.log || ! grep -q '^PASS .* port figures' $(VIEW_CHECK_DIR)/model_$$corner.log; then \
+	    failed="$$failed $$corner"; \
+	  fi; \
+	done; \
+	for mode in $(VIEW_MODES); do \
+	  STEP=sdc CORNER=slow SDC=$(abspath constraints/$$mode.sdc) FIGURES=$(abspath $(VIEW_CHECK_DIR))/sdc_source_$$mode.txt \
+	    $(VIEW_CHECK_ENV) $(PNR) scripts/check_views.tcl < /dev/null > $(VIEW_CHECK_DIR)/sdc_source_$$mode.log 2>&1; \
+	  STEP=sdc CORNER=slow SDC=$(abspath $(VIEWS_DIR))/towanda_lmc_$$mode.sdc FIGURES=$(abspath $(VIEW_CHECK_DIR))/sdc_view_$$mode.txt \
+	    REFERENCE=$(abspath $(VIEW_CHECK_DIR))/sdc_source_$$mode.txt \
+	    $(VIEW_CHECK_ENV) $(PNR) scripts/check_views.tcl < /dev/null > $(VIEW_CHECK_DIR)/sdc_view_$$mode.log 2>&1; \
+	  grep -h -E '^(PASS|FAIL)' $(VIEW_CHECK_DIR)/sdc_source_$$mode.log $(VIEW_CHECK_DIR)/sdc_view_$$mode.log; \
+	  if grep -q '^FAIL' $(VIEW_CHECK_DIR)/sdc_source_$$mode.log $(VIEW_CHECK_DIR)/sdc_view_$$mode.log \
+	      || ! grep -q '^PASS ' $(VIEW_CHECK_DIR)/sdc_view_$$mode.log; then \
+	    failed="$$failed $$mode"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL views:$$failed"; exit 1; fi; \
+	echo "PASS every view"
+
+# The check must reject the slow Liberty view offered as the fast one, an
+# abstract with one pin moved, and a functional SDC view with a slower clock.
+# The first needs the fast figures of the flat netlist from check-views.
+check-views-fails:
+	@mkdir -p $(VIEW_CHECK_DIR)/faults
+	@test -s $(VIEW_CHECK_DIR)/flat_fast.txt || { echo "FAIL not run: no flat figures, run check-views first"; exit 1; }
+	@if STEP=model CORNER=fast LIB=$(abspath $(VIEWS_DIR))/towanda_lmc_slow.lib $(VIEW_CHECK_ENV) \
+	    $(PNR) scripts/check_views.tcl < /dev/null > $(VIEW_CHECK_DIR)/faults/slow_as_fast.log 2>&1 \
+	    && ! grep -q '^FAIL' $(VIEW_CHECK_DIR)/faults/slow_as_fast.log; then \
+	  echo "view check passed the slow Liberty view as the fast one"; exit 1; \
+	fi
+	@grep -m 1 '^FAIL q_valid setup slack' $(VIEW_CHECK_DIR)/faults/slow_as_fast.log
+	@sed -f tests/cases/lef_moved_pin.sed $(VIEWS_DIR)/towanda_lmc.lef > $(VIEW_CHECK_DIR)/faults/moved_pin.lef
+	@if cmp -s $(VIEW_CHECK_DIR)/faults/moved_pin.lef $(VIEWS_DIR)/towanda_lmc.lef; then \
+	  echo "fault lef_moved_pin changed nothing"; exit 1; \
+	fi
+	@STEP=model CORNER=fast LEF=$(abspath $(VIEW_CHECK_DIR))/faults/moved_pin.lef $(VIEW_CHECK_ENV) \
+	  $(PNR) scripts/check_views.tcl < /dev/null > $(VIEW_CHECK_DIR)/faults/moved_pin.log 2>&1; \
+	  grep -m 1 '^FAIL pin ac_data\[0\]' $(VIEW_CHECK_DIR)/faults/moved_pin.log \
+	  || { echo "view check passed an abstract with ac_data[0] moved"; exit 1; }
+	@sed -f tests/cases/sdc_slow_clock.sed $(VIEWS_DIR)/towanda_lmc_func.sdc > $(VIEW_CHECK_DIR)/faults/slow_clock.sdc
+	@STEP=sdc CORNER=slow SDC=$(abspath $(VIEW_CHECK_DIR))/faults/slow_clock.sdc FIGURES=$(abspath $(VIEW_CHECK_DIR))/faults/slow_clock.txt \
+	  REFERENCE=$(abspath $(VIEW_CHECK_DIR))/sdc_source_func.txt $(VIEW_CHECK_ENV) \
+	  $(PNR) scripts/check_views.tcl < /dev/null > $(VIEW_CHECK_DIR)/faults/slow_clock.log 2>&1; \
+	  grep -m 1 '^FAIL clock clk' $(VIEW_CHECK_DIR)/faults/slow_clock.log \
+	  || { echo "view check passed a functional SDC view with clk at 1.1 ns"; exit 1; }
+
+# INSERTION DELAY
+view-latency: $(FINAL_DIR)/towanda_lmc.odb
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@for corner in $(VIEW_CORNERS); do \
+	  rm -f $(VIEW_CHECK_DIR)/latency_$$corner.rpt; \
+	  CORNER=$$corner FINAL_DIR=$(abspath $(FINAL_DIR)) OUT_DIR=$(abspath $(VIEW_CHECK_DIR)) \
+	    $(PNR) scripts/clock_latency.tcl < /dev/null > $(VIEW_CHECK_DIR)/latency_$$corner.log 2>&1; \
+	  test -s $(VIEW_CHECK_DIR)/latency_$$corner.rpt && sed -n 1,4p $(VIEW_CHECK_DIR)/latency_$$corner.rpt \
+	    || { echo "FAIL not run: no latency report at $$corner"; exit 1; }; \
+	done
