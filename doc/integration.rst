@@ -1,0 +1,365 @@
+Towanda-LMC chip integration
+============================
+
+Towanda-LMC is one flat ASAP7 block of 501.174 x 103.680 um with nine SRAM
+macros, a 1.0 GHz core clock, an AXI4-Lite register port on a clock of half
+that rate, full scan in 16 chains and an IEEE 1149.1 TAP. This note gives
+what the chip needs to place, feed, clock, reset and time it. Ports and
+registers are in the interface note, and function, clocking and test in the
+design plan.
+
+The layout will be rebuilt with port buffers before hand-off, so every
+figure below names the run it came from. ``views_01`` is the check of the
+hand-off views on the final database of a complete earlier build (flow
+extraction: setup WNS +86.2 ps at SS, hold WNS +12.0 ps at FF), recorded in
+``runs/views_01.rst``.
+
+Outline and pins
+----------------
+
+The outline is frozen in ``flow/config.tcl``: a core of 496.854 x 99.360 um
+inside a die of 501.174 x 103.680 um, with 2.16 um between core and die on
+every side. The block is a 5:1 strip meant to sit between motion search
+(north) and the loop filter (south), with data flowing west to east. No pin
+sits on the south edge.
+
+.. list-table:: Pin groups (``views_01``, read from the final DEF)
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - span (um)
+   * - west
+     - ``q_*`` (quantizer link)
+     - 132
+     - M4 (79), M6 (53)
+     - y 46.860 to 92.844
+   * - east
+     - ``ac_*`` (coder link)
+     - 260
+     - M4 (167), M6 (93)
+     - y 12.944 to 92.940
+   * - north, west end
+     - ``s_axi_*``, ``tap_*``, ``scan_*``
+     - 146
+     - M5 (89), M7 (57)
+     - x 2.028 to 75.152
+   * - north, middle
+     - ``clk`` (M7), ``rst_n`` (M5)
+     - 2
+     - M5, M7
+     - x 243.344 and 240.588
+
+Horizontal edges take pins on M4 and M6, the north edge on M5 and M7.
+Pins sit on the routing tracks (M4 and M5 every 0.048 um, M6 and M7 every
+0.064 um) and at least two tracks apart, so 0.096 um on M4 and M5 and
+0.128 um on M6 and M7. A pin is 0.024 x 0.084 um on M4 and M5 and
+0.032 x 0.069 um on M6 and M7, on the die edge, and no pin lies within
+2 um of a corner. The north-west group fills the first 15% of the width
+and ``clk`` and ``rst_n`` lie within 10 um of the middle of the north edge,
+where the core clock trunk starts. Signals of the block use M2 to M7 and the
+supply grid M1 to M9.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS. Inside, the rows are fed by M1
+and M2 rails, straps on M5, M6 and M7, and a mesh of 2 um straps on M8
+(horizontal) and M9 (vertical), 6 um apart for each net with VDD and VSS
+alternating every 3 um. The SRAMs' M4 supply stripes are crossed by M5
+straps. The block's supply pins are its M9 straps, 84 for each net, from
+y 2.151 to 101.529 um.
+
+The drop analysis assumes bumps on a 50 um grid centred on the die, VDD and
+VSS alternating in both directions, each with a 16 um pad that lands on two
+or three M9 straps of its own net. For this outline that is 10 x 2 bumps:
+
+.. list-table:: Assumed bump grid (``flow/pdn.tcl``, frozen outline)
+   :header-rows: 1
+
+   * - row y (um)
+     - x (um) of the first bump, then every 50 um
+     - nets from west to east
+   * - 26.840
+     - 25.587
+     - VDD, VSS, VDD, ... VSS
+   * - 76.840
+     - 25.587
+     - VSS, VDD, VSS, ... VDD
+
+The chip must put a bump (or a top-level strap of the same net that covers
+the pad's area) at each of these 20 sites and feed both nets there. The
+sign-off drop analysis takes the feed at every M9 strap under a pad, at the
+pad's centre line and 6 um either side, which gives 81 points a net. With
+fewer or moved bumps the drop figure below no longer holds.
+
+The block's share of the drop is 3% of the supply at 1.25 times the dense
+workload's power, judged as 2.4% at the workload's own power because static
+drop is linear in current (``signoff/towanda_lmc.limits.toml``). At the
+typical corner's 0.70 V that is 16.8 mV. The first full sign-off
+(``signoff_01``) passed the drop check at the workload's simulated power
+of 115.4 mW on its database, and the run record gives no drop figure. The
+estimate at placement was 1.24% on VDD and 1.76% on VSS at 164 mW
+(design plan, section "Power"). No sign-off drop report exists for the
+``views_01`` database. The SRAMs count at one access per cycle (6 mW per
+256x128, 3.5 mW per 256x64), which is an estimate from the macros' stated
+powers.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - port
+     - functional
+     - scan modes
+     - relation
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - core clock
+   * - ``s_axi_aclk``
+     - 2.0 ns
+     - 10 ns
+     - ``clk`` divided by 2 outside the block, rising edges aligned at the pins
+   * - ``tap_tck``
+     - 20 ns
+     - held still
+     - asynchronous to both
+
+The constraints define ``s_axi_aclk`` as a generated clock of the ``clk``
+port with no source latency of its own, and every path between the two
+domains is timed. The chip must therefore deliver both clocks with their
+rising edges aligned at the block's pins, and any skew between the two
+pins is taken out of the 30 ps setup and 8 ps hold uncertainty. In the scan
+modes the tester drives both at the same 100 MHz.
+
+Each port drives a tree of its own. The core trunk runs from a root buffer
+under the ``clk`` pin to eight taps, and the register clock tree was
+delayed to the core tree's latency at the slow corner. The insertion delay
+below was taken from the built tree with one corner loaded at a time, under
+the functional constraints and the extracted SPEF, with the SDC's 5%
+derates (``scripts/clock_latency.tcl``, ``make view-latency``). The mean is
+midway between early and late arrival over the rising-edge registers, and
+it is the point from which the port budgets count.
+
+.. list-table:: Insertion delay from the pin (``views_01``), ps
+   :header-rows: 1
+
+   * - clock
+     - SS mean
+     - SS range
+     - TT mean
+     - TT range
+     - FF mean
+     - FF range
+   * - ``clk``
+     - 286.6
+     - 251.5 to 358.9
+     - 216.0
+     - 188.4 to 269.0
+     - 176.7
+     - 153.5 to 218.3
+   * - ``s_axi_aclk``
+     - 294.7
+     - 258.4 to 322.9
+     - 204.3
+     - 177.6 to 224.0
+     - 152.1
+     - 131.1 to 167.0
+   * - ``tap_tck``
+     - 55.8
+     - 50.3 to 61.4
+     - 40.5
+     - 36.7 to 44.6
+     - 32.3
+     - 29.3 to 35.5
+
+The latest ``clk`` sink at every corner is an SRAM clock pin. Note that the
+register tree is 8 ps later than the core tree at SS but 25 ps earlier at
+FF, because it was balanced at SS only.
+
+Port budgets
+~~~~~~~~~~~~
+
+Input and output delays count from the mean arrival of the port's clock at
+its registers. The block meets its own side of each budget, and the chip
+must meet the rest with its registers on the far side clocked at the
+block's mean insertion delay. Any difference between the two comes out of
+the 30 ps setup and 8 ps hold uncertainty.
+
+.. list-table:: Budgets outside the block, functional and BIST modes
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input max / min (ps)
+     - output max / min (ps)
+   * - ``q_*``
+     - ``clk``
+     - 450 / 0
+     - 450 / 0
+   * - ``ac_*``
+     - ``clk``
+     - 400 / 0
+     - 400 / 0
+   * - ``s_axi_*``
+     - ``s_axi_aclk``
+     - 1,000 / 0
+     - 1,000 / 0
+   * - ``tap_tms``, ``tap_tdi``, ``tap_tdo``
+     - ``tap_tck``
+     - 8,000 / 0
+     - 8,000 / 0
+
+In the scan modes every clocked port has 4 ns. The inputs are timed behind
+a ``BUFx4_ASAP7_75t_R`` driver and the outputs into 5 fF. The three resets
+are bounded by one core period from their ports, and outside the scan
+modes the scan ports are bounded by 500 ps with no hold relation.
+
+Resets
+------
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - port
+     - domain
+     - clears
+   * - ``rst_n``
+     - ``clk``
+     - the core: links, passes, buffers, counters and BIST
+   * - ``s_axi_aresetn``
+     - ``s_axi_aclk``
+     - ``CTRL``, ``SCRATCH`` and the AXI4-Lite slave
+   * - ``tap_trst_n``
+     - ``tap_tck``
+     - the TAP, the BIST request and scan mode
+
+``rst_n`` and ``s_axi_aresetn`` assert asynchronously and are released
+through a pair of ``DFFASRHQNx1`` flops and two plain flops in their own
+domain, so their clocks must run for the release to take effect.
+``tap_trst_n`` clears the TAP's flops directly and acts with TCK stopped.
+
+We expect this order at power-up:
+
+#. Hold all three resets low while the supplies and clocks settle.
+#. Release ``tap_trst_n``. Scan mode is a TAP register, so the core is only
+   known to be out of scan mode once the TAP has been reset (by
+   ``tap_trst_n`` or five TCK cycles with TMS high).
+#. Release ``rst_n`` and ``s_axi_aresetn``, in either order. The quantizer
+   may send once ``q_link_up`` is high, and software may access once
+   ``s_axi_awready`` or ``s_axi_arready`` is high.
+
+A reset alone later is allowed for any of the three, with the effects in
+the interface note.
+
+Scan and TAP
+------------
+
+The chip's test controller reaches the block through its TAP and 16 scan
+chains. The chains hold 1,041 to 1,042 flops each (``place_05``) and are
+stitched in placement order, with a lockup latch wherever a chain passes
+between the two clocks or between branches of the trunk.
+
+- Select the TAP's SCAN_MODE instruction (0100) first and hold it while
+  scan runs. The constraints of both scan modes rest on it.
+- Drive ``clk`` and ``s_axi_aclk`` at the same 100 MHz, with ``tap_tck``
+  still, and ``scan_en`` high to shift and low to capture.
+- ``scan_in[i]`` feeds the first flop of chain i and ``scan_out[i]`` is
+  driven by the last. A chain of odd length comes out inverted.
+- ``tap_tdo`` changes on the falling edge of TCK. IDCODE reads 0x17A4_C001,
+  whose manufacturer field is zero and must be set for the chip.
+- BIST runs March C- on all nine macros from the BIST_START instruction and
+  reports done and nine fail flags through BIST_STATUS.
+
+Hold from ``scan_in[1]`` and ``scan_in[2]`` to their first flops fails in
+both scan modes by 55 ps at SS (``signoff_01``). The worst hold of both scan
+modes on the ``views_01`` database is -51.1 ps at SS. The miss stands in
+``signoff/pending`` until the flow repairs hold under the scan constraints.
+Until then each ``scan_in`` must be held 55 ps beyond the 0 ps minimum
+input delay of the constraints.
+
+Keep-outs and the abstract
+--------------------------
+
+The abstract (``build/views/towanda_lmc.lef``, class BLOCK) obstructs the
+whole outline on M1 to M9 and on the threshold-voltage layers, so the chip
+routes nothing over the block and reaches it only at its edge pins and its
+M9 supply straps. The chip's own wires and cells must keep the usual
+spacing to the die edge, and the block expects the bump sites above to be
+left to its supplies.
+
+Timing views
+------------
+
+``make views`` writes every view from the final database, each Liberty view
+in a session with only its own corner's libraries loaded.
+
+.. list-table:: Hand-off views and their check in ``views_01``
+   :header-rows: 1
+
+   * - view
+     - covers
+     - how it was checked
+   * - ``towanda_lmc_slow.lib``
+     - SS, 0.63 V, 100 C, functional mode
+     - 31 of 36 port figures within 1.1 ps of OpenSTA on the flat netlist,
+       5 on three unbuffered ports up to 18.7 ps pessimistic
+   * - ``towanda_lmc_typical.lib``
+     - TT, 0.70 V, 25 C, functional mode
+     - 34 of 36 within 4.0 ps, 2 up to 16.5 ps pessimistic
+   * - ``towanda_lmc_fast.lib``
+     - FF, 0.77 V, 0 C, functional mode
+     - 35 of 36 within 3.6 ps, 1 by 11.9 ps pessimistic
+   * - ``towanda_lmc_<mode>.sdc``
+     - ``func``, ``mbist``, ``scan_shift``, ``scan_capture``
+     - read back onto the final database with no unmatched object, and the
+       same clocks and worst slacks as the source constraints
+   * - ``towanda_lmc.lef``
+     - abstract
+     - size and all 542 pins equal the final DEF
+
+The Liberty views are timing models of the functional mode. They must be
+used as follows:
+
+- Propagate the block's clocks at the top. The models keep the tree's
+  insertion delay in clock tree path arcs, which count only on a propagated
+  clock. With an ideal clock every port figure is off by the whole
+  insertion delay (about 250 to 330 ps at SS).
+- Apply the block's 5% early and late derates to the model at the top. The
+  clock-to-output arcs carry none, while the setup and hold arcs already
+  hold them.
+- Drive each input from a real cell. The models were written without the
+  SDC's driving cell, so that the top's driver is not counted twice.
+
+The three Liberty views were made from one SPEF, which ``flow/finish.tcl``
+extracts once with the kit's single rule set, so the fast view does not
+have minimum wires nor the slow one maximum wires. All three use the SRAMs'
+typical-only Liberty, with the 10% derate of the SDC.
+
+The SDC views name internal pins and serve the block's own netlist. Their
+port delays refer to the clock pin of the output buffer's second SRAM
+(``u_out_buffer.u_bank1.u_macro/clk``), which the views session picked
+before the SPEF was read. At SS that pin is 7.6 ps later than the mean
+arrival that the source constraints use with the SPEF loaded.
+
+Known limits
+------------
+
+- Latency from a level read to the output buffer is 8 cycles on the bench,
+  at its bound of 8, with no cycle of margin (``bench``).
+- The sustained rate on the dense workload is 3.723 positions a cycle
+  against 3.2 (``bench``), but a run of 4x4 blocks gives only 0.525
+  positions a cycle (``bench``), about a seventh of it. The rate the chip
+  can count on depends on the mix of transform sizes.
+- Timing on SRAM paths, the power and the drop rest on the SRAMs'
+  typical-only views with a 10% derate and on their stated powers, so they
+  are estimates.
+- 38 ports reach logic with no buffer (``signoff_01``). The rebuild adds
+  port buffers, and until then the input capacitance and the model of those
+  ports can change.
+- The block is not signed off. The open items are in ``signoff/pending``.
