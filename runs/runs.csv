@@ -14,3 +14,4 @@ signoff_01,signoff,171.4,0.0,-54.6,,0,24965
 test_01,views,,,,,,
 test_01,bist,,,,,,
 test_01,scan_shift,,,,,,
+views_01,views,86.2,0.0,12.0,,0,25268
