@@ -4,8 +4,10 @@ views_01: hand-off views written and read back once
 We ran ``make views`` on the final database of a complete earlier build and
 then checked each view once against that same database. The database is the
 one the integration note's figures come from (flow extraction: setup WNS
-+86.2 ps at SS, hold WNS +12.0 ps at FF, 25,268 um2 of cells). The layout
-was not rebuilt; make was told to take the final database and SPEF as they
++86.2 ps at SS, hold WNS +12.0 ps at FF, 25,268 um2 of cells), the same
+one that ``test_01`` used: ``towanda_lmc.odb`` (MD5 270b6959723d...),
+``.def`` (a36389b0f7f1...), ``.v`` (ad03c955bda0...) and ``.spef``
+(7d3471399043...). The layout was not rebuilt; make was told to take the final database and SPEF as they
 were, and every session was held to four cores.
 
 The views took 1 min 42 s: Liberty at SS, FF and TT, each in a session
