@@ -84,3 +84,16 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/towanda_lmc_$(corner).lib) 
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/towanda_lmc_$(mode).sdc) $(VIEWS_DIR)/towanda_lmc.lef \
   $(VIEWS_DIR)/towanda_lmc_chains.txt
 layout-picture: runs/layout.png
+
+# SKEW ON SCAN LINKS
+# Shift-mode skew and hold slack of every chain link, grouped by where its
+# two flops hang on the clock trunk, from the final database at each corner.
+$(FINAL_DIR)/scan_skew_%.rpt: flow/scan_skew.tcl $(FINAL_DIR)/towanda_lmc.odb $(FINAL_DIR)/towanda_lmc.spef constraints/scan_shift.sdc
+	@rm -f $@
+	@echo "scan link skew, $*"
+	@$(FLOW_ENV) SDC=$(abspath constraints/scan_shift.sdc) CORNER=$* $(PNR_RUN) flow/scan_skew.tcl < /dev/null > $(FINAL_DIR)/scan_skew_$*.log 2>&1 \
+	  && test -s $@ || { tail -40 $(FINAL_DIR)/scan_skew_$*.log; rm -f $@; exit 1; }
+
+.PHONY: scan-skew
+scan-skew: $(FINAL_DIR)/scan_skew_slow.rpt $(FINAL_DIR)/scan_skew_fast.rpt
+	@cat $^
