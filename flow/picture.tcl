@@ -11,7 +11,31 @@ read_def $::env(DEF)
 # instead, with the supply mesh hidden so that the signal routing is seen.
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
-if {[info exists ::env(ROUTED)]} {
+if {[info exists ::env(UNITS)]} {
+  # Each unit's cells take one highlight colour, and the clock trunk the last.
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Layers/*" visible false
+  set group 0
+  foreach patterns {
+    {u_ingest.*}
+    {u_level_plane.*}
+    {u_rev_pass.*}
+    {u_fwd_pass.*}
+    {u_packer.*}
+    {u_out_buffer.* u_line_buffer.*}
+    {u_regs.* u_tap.* u_mbist.* u_core_reset.* u_axi_reset.*}
+  } {
+    foreach pattern $patterns {
+      select -type Inst -name $pattern -highlight $group
+    }
+    incr group
+  }
+  select -type Inst -name clk_trunk* -highlight $group
+  select -type Inst -name clk_tap* -highlight $group
+  select -type Net -name clk_trunk* -highlight $group
+  select -type Net -name clk_tap* -highlight $group
+  gui::clear_selections
+} elseif {[info exists ::env(ROUTED)]} {
   gui::set_display_controls "Layers/*" visible false
   foreach layer {M2 M3 M4 M5 M6 M7} {
     gui::set_display_controls "Layers/$layer" visible true
@@ -30,4 +54,4 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
-  -width [expr {[info exists ::env(ROUTED)] ? 1000 : 1600}] $::env(PICTURE)
+  -width [expr {[info exists ::env(ROUTED)] || [info exists ::env(UNITS)] ? 1000 : 1600}] $::env(PICTURE)
