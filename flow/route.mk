@@ -69,7 +69,11 @@ chains-view-fails: $(FINAL_DIR)/towanda_lmc.def flow/chain_order.tcl tests/cases
 	@grep -q "^FAIL chain 3: branches" build/check/moved_scan_input.log
 	@grep "^FAIL" build/check/moved_scan_input.log
 
-# PICTURE
+# PICTURES
+runs/floorplan.png: $(FINAL_DIR)/towanda_lmc.def flow/picture.tcl
+	UNITS=1 DEF=$(abspath $(FINAL_DIR)/towanda_lmc.def) PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -exit flow/picture.tcl < /dev/null > $(FINAL_DIR)/floorplan_picture.log 2>&1
+
 runs/layout.png: $(FINAL_DIR)/towanda_lmc.def flow/picture.tcl
 	ROUTED=1 DEF=$(abspath $(FINAL_DIR)/towanda_lmc.def) PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -exit flow/picture.tcl < /dev/null > $(FINAL_DIR)/picture.log 2>&1
@@ -83,7 +87,7 @@ gds: $(FINAL_DIR)/towanda_lmc.gds
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/towanda_lmc_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/towanda_lmc_$(mode).sdc) $(VIEWS_DIR)/towanda_lmc.lef \
   $(VIEWS_DIR)/towanda_lmc_chains.txt
-layout-picture: runs/layout.png
+layout-picture: runs/layout.png runs/floorplan.png
 
 # SKEW ON SCAN LINKS
 # Shift-mode skew and hold slack of every chain link, grouped by where its
