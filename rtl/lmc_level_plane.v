@@ -123,28 +123,41 @@ module lmc_level_plane #(
   assign plane_empty = &third_free;
 
   // HEADER STORE
-  reg [51:0] hdr_store [0:47];
-
-  wire [5:0] hdr_slot = {ing_hdr_third, ing_hdr_index};
+  // Each third keeps its headers in its own 16-entry array. With one array of
+  // 48 entries, the reads took an address beyond entry 47 as an unknown.
+  reg [51:0] hdr_store0 [0:15];
+  reg [51:0] hdr_store1 [0:15];
+  reg [51:0] hdr_store2 [0:15];
 
   always @(posedge clk) begin
-    if (ing_hdr_we)
-      hdr_store[hdr_slot] <= ing_hdr;
-    else if (ing_hdr_last)
-      hdr_store[hdr_slot][39] <= 1'b1;
+    if (ing_hdr_we) begin
+      if (ing_hdr_third == 2'd0)
+        hdr_store0[ing_hdr_index] <= ing_hdr;
+      if (ing_hdr_third == 2'd1)
+        hdr_store1[ing_hdr_index] <= ing_hdr;
+      if (ing_hdr_third == 2'd2)
+        hdr_store2[ing_hdr_index] <= ing_hdr;
+    end else if (ing_hdr_last) begin
+      if (ing_hdr_third == 2'd0)
+        hdr_store0[ing_hdr_index][39] <= 1'b1;
+      if (ing_hdr_third == 2'd1)
+        hdr_store1[ing_hdr_index][39] <= 1'b1;
+      if (ing_hdr_third == 2'd2)
+        hdr_store2[ing_hdr_index][39] <= 1'b1;
+    end
   end
 
   always @(*) begin
     case (rev_hdr_third)
-      2'd0:    rev_hdr = hdr_store[{2'd0, rev_hdr_index}];
-      2'd1:    rev_hdr = hdr_store[{2'd1, rev_hdr_index}];
-      2'd2:    rev_hdr = hdr_store[{2'd2, rev_hdr_index}];
+      2'd0:    rev_hdr = hdr_store0[rev_hdr_index];
+      2'd1:    rev_hdr = hdr_store1[rev_hdr_index];
+      2'd2:    rev_hdr = hdr_store2[rev_hdr_index];
       default: rev_hdr = 52'd0;
     endcase
     case (fwd_hdr_third)
-      2'd0:    fwd_hdr = hdr_store[{2'd0, fwd_hdr_index}];
-      2'd1:    fwd_hdr = hdr_store[{2'd1, fwd_hdr_index}];
-      2'd2:    fwd_hdr = hdr_store[{2'd2, fwd_hdr_index}];
+      2'd0:    fwd_hdr = hdr_store0[fwd_hdr_index];
+      2'd1:    fwd_hdr = hdr_store1[fwd_hdr_index];
+      2'd2:    fwd_hdr = hdr_store2[fwd_hdr_index];
       default: fwd_hdr = 52'd0;
     endcase
   end

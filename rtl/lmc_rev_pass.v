@@ -839,25 +839,28 @@ module lmc_rev_pass #(
       localparam integer J1 = 8 - 2 * LANES + i;
       localparam integer JS = (SUBS > 1 && J1 >= 0) ? J1 : J0;
 
-      wire       use_second = (SUBS > 1) && s2_sub;
-      wire [2:0] slot = use_second ? JS[2:0] : J0[2:0];
-      wire       slot_live = use_second ? (J1 >= 0) : 1'b1;
+      wire use_second = (SUBS > 1) && s2_sub;
+      wire slot_live  = use_second ? (J1 >= 0) : 1'b1;
 
+      // Each lane picks between its two fixed slots with constant indices.
+      // A variable slot index reads past the trimmed stage arrays in the
+      // reference, which equivalence then has to take as an unknown.
       lmc_rev_lane u_lane (
         .clk            (clk),
         .rst            (rst),
-        .in_valid       (s2_valid && s2_word && slot_live && s2_pos_valid[slot]),
-        .in_level       (s2_level[slot]),
-        .in_view        (span[4*slot + 4 +: 256]),
-        .in_tap_index   (s2_index[slot]),
-        .in_tap_inside  (s2_inside[slot]),
-        .in_row         (s2_row[slot]),
-        .in_col         (s2_col[slot]),
+        .in_valid       (s2_valid && s2_word && slot_live &&
+                         (use_second ? s2_pos_valid[JS] : s2_pos_valid[J0])),
+        .in_level       (use_second ? s2_level[JS] : s2_level[J0]),
+        .in_view        (use_second ? span[4*JS + 4 +: 256] : span[4*J0 + 4 +: 256]),
+        .in_tap_index   (use_second ? s2_index[JS] : s2_index[J0]),
+        .in_tap_inside  (use_second ? s2_inside[JS] : s2_inside[J0]),
+        .in_row         (use_second ? s2_row[JS] : s2_row[J0]),
+        .in_col         (use_second ? s2_col[JS] : s2_col[J0]),
         .in_class       (s2_item[I_CLASS +: 2]),
         .in_wide        (s2_item[I_LW +: 3] > s2_item[I_LH +: 3]),
         .in_tall        (s2_item[I_LH +: 3] > s2_item[I_LW +: 3]),
-        .in_eob         (s2_pos_eob[slot]),
-        .in_eob_context (s2_eob_context[slot]),
+        .in_eob         (use_second ? s2_pos_eob[JS] : s2_pos_eob[J0]),
+        .in_eob_context (use_second ? s2_eob_context[JS] : s2_eob_context[J0]),
         .out_count      (lane_count[i]),
         .out_first      (lane_first[i]),
         .out_second     (lane_second[i])
