@@ -304,6 +304,11 @@ module lmc_fwd_pass (
   wire [255:0] above_padded   = {64'd0, above_merged};
 
   // BLOCK SEQUENCER
+  wire wait_done   = state == S_WAIT && ready_by_third[fwd_hdr_third];
+  wire skip_found  = state == S_CAPTURE && !read_pending_1 && !read_pending_2 && skip;
+  wire block_taken = state == S_PUSH && fwd_blk_ready;
+  wire word_taken  = state == S_WORDS && fwd_word_issue;
+
   always @(posedge clk) begin
     if (rst) begin
       state           <= S_WAIT;
@@ -335,7 +340,6 @@ module lmc_fwd_pass (
           if (ready_by_third[fwd_hdr_third]) begin
             header       <= fwd_hdr;
             fwd_rd_third <= fwd_hdr_third;
-            word_step    <= 2'd0;
             state        <= S_READ;
           end
         end
@@ -343,7 +347,6 @@ module lmc_fwd_pass (
         S_READ: begin
           lb_ce     <= 1'b1;
           lb_addr   <= word_address + {6'd0, word_step};
-          word_step <= word_step + 2'd1;
           if (word_step == word_last)
             state <= S_CAPTURE;
         end
@@ -351,9 +354,6 @@ module lmc_fwd_pass (
         S_CAPTURE: begin
           if (!read_pending_1 && !read_pending_2) begin
             if (skip) begin
-              fwd_blk_valid   <= 1'b1;
-              fwd_blk_kind    <= KIND_SKIP;
-              fwd_blk_entry   <= 16'd0;
               fwd_blk_last_sb <= last_sb;
               state           <= S_PUSH;
             end else begin
@@ -372,19 +372,12 @@ module lmc_fwd_pass (
 
         S_FORM: begin
           dc_context      <= dc_context_next;
-          fwd_blk_valid   <= 1'b1;
-          fwd_blk_kind    <= empty_block ? KIND_EMPTY : KIND_CODED;
-          fwd_blk_entry   <= {4'b0001, empty_block, zero_context, tx_context, chroma, tx_class, 1'b0};
           fwd_blk_last_sb <= last_sb;
           state           <= S_PUSH;
         end
 
         S_PUSH: begin
           if (fwd_blk_ready) begin
-            fwd_blk_valid <= 1'b0;
-            word_index    <= 8'd0;
-            fwd_rd_addr   <= word_base;
-            word_step     <= 2'd0;
             if (fwd_blk_kind == KIND_CODED) begin
               state <= S_WORDS;
             end else begin
@@ -397,8 +390,6 @@ module lmc_fwd_pass (
 
         S_WORDS: begin
           if (fwd_word_issue) begin
-            word_index  <= word_index + 8'd1;
-            fwd_rd_addr <= fwd_rd_addr + 9'd1;
             if (word_final) begin
               fwd_done       <= last_area;
               fwd_done_third <= fwd_hdr_third;
@@ -417,7 +408,6 @@ module lmc_fwd_pass (
           lb_we     <= 1'b1;
           lb_addr   <= word_address + {6'd0, word_step};
           lb_wdata  <= above_padded[64*word_step +: 64];
-          word_step <= word_step + 2'd1;
           if (word_step == word_last) begin
             if (last_area) begin
               fwd_hdr_third <= (fwd_hdr_third == 2'd2) ? 2'd0 : fwd_hdr_third + 2'd1;
@@ -433,6 +423,27 @@ module lmc_fwd_pass (
           state <= S_WAIT;
         end
       endcase
+
+      // BLOCK RECORD AND WORD COUNTERS
+      // These registers are loaded outside the state case, each under one
+      // enable with a plain select. Loads split over exclusive states left
+      // the reference an unknown next value for the states that hold them.
+      if (skip_found || state == S_FORM || block_taken)
+        fwd_blk_valid <= !block_taken;
+
+      if (skip_found || state == S_FORM) begin
+        fwd_blk_kind  <= skip_found ? KIND_SKIP : empty_block ? KIND_EMPTY : KIND_CODED;
+        fwd_blk_entry <= skip_found ? 16'd0 :
+                         {4'b0001, empty_block, zero_context, tx_context, chroma, tx_class, 1'b0};
+      end
+
+      if (wait_done || block_taken || state == S_READ || state == S_WRITE)
+        word_step <= (wait_done || block_taken) ? 2'd0 : word_step + 2'd1;
+
+      if (block_taken || word_taken) begin
+        word_index  <= block_taken ? 8'd0 : word_index + 8'd1;
+        fwd_rd_addr <= block_taken ? word_base : fwd_rd_addr + 9'd1;
+      end
     end
   end
 

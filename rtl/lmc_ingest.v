@@ -188,17 +188,13 @@ module lmc_ingest (
         fifo_wr_ptr <= fifo_wr_ptr + 4'd1;
       if (fifo_pop)
         fifo_rd_ptr <= fifo_rd_ptr + 4'd1;
-      case ({fifo_push, fifo_pop})
-        2'b10: begin
-          fifo_count <= fifo_count + 5'd1;
-          fifo_empty <= 1'b0;
-        end
-        2'b01: begin
-          fifo_count <= fifo_count - 5'd1;
-          fifo_empty <= fifo_count == 5'd1;
-        end
-        default: ;
-      endcase
+      if (fifo_push && !fifo_pop) begin
+        fifo_count <= fifo_count + 5'd1;
+        fifo_empty <= 1'b0;
+      end else if (fifo_pop && !fifo_push) begin
+        fifo_count <= fifo_count - 5'd1;
+        fifo_empty <= fifo_count == 5'd1;
+      end
     end
   end
 
@@ -355,10 +351,8 @@ module lmc_ingest (
   end
 
   always @(posedge clk) begin
-    if (level_take)
-      write_addr <= write_addr + 9'd1;
-    else if (hdr_take)
-      write_addr <= hdr_base[8:0];
+    if (level_take || hdr_take)
+      write_addr <= level_take ? write_addr + 9'd1 : hdr_base[8:0];
   end
 
   always @(posedge clk) begin

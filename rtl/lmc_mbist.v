@@ -57,12 +57,8 @@ module lmc_mbist (
   always @(posedge clk) begin
     if (rst)
       bist_pending <= 1'b0;
-    else if (start)
-      bist_pending <= 1'b0;
-    else if (request_rise)
-      bist_pending <= 1'b1;
-    else if (!request_sync)
-      bist_pending <= 1'b0;
+    else if (start || request_rise || !request_sync)
+      bist_pending <= !start && request_rise;
   end
 
   always @(posedge clk) begin
@@ -117,6 +113,8 @@ module lmc_mbist (
   // The final wait of 64 cycles lets the last compares reach the flags and
   // keeps them stable for more than two TCK periods before done rises, so
   // that the TAP never captures done with stale fail flags.
+  // Start and the march load under one enable with plain selects, because
+  // the two branches left the reference an unknown next value between them.
   always @(posedge sequencer_clk) begin
     if (rst) begin
       bist_running <= 1'b0;
@@ -126,30 +124,18 @@ module lmc_mbist (
       element      <= 3'd0;
       address      <= 8'd0;
       second       <= 1'b0;
-    end else if (start) begin
-      bist_running <= 1'b1;
-      bist_done    <= 1'b0;
-      bist_bus     <= 15'b100_0000_0000_0001;
-      element      <= 3'd0;
-      address      <= 8'd0;
-      second       <= 1'b0;
-    end else if (bist_running) begin
-      bist_flags <= bist_fail;
-      if (finish) begin
-        bist_running <= 1'b0;
-        bist_done    <= 1'b1;
-        bist_bus     <= 15'd0;
-      end else begin
-        bist_bus <= bus_op;
-      end
+    end else if (start || bist_running) begin
+      if (!start)
+        bist_flags <= bist_fail;
+      bist_running <= start || !finish;
+      bist_done    <= !start && (finish || bist_done);
+      bist_bus     <= start ? 15'b100_0000_0000_0001 : finish ? 15'd0 : bus_op;
 
-      if (!last_op) begin
-        second <= 1'b1;
-      end else begin
-        second  <= 1'b0;
-        address <= last_address ? 8'd0 : address + 8'd1;
-        if (last_address)
-          element <= element + 3'd1;
+      second <= !start && !last_op;
+      if (start || last_op) begin
+        address <= (start || last_address) ? 8'd0 : address + 8'd1;
+        if (start || last_address)
+          element <= start ? 3'd0 : element + 3'd1;
       end
     end
   end

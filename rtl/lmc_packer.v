@@ -318,10 +318,8 @@ module lmc_packer #(
     end else begin
       case (merge_state)
         M_HEAD:
-          if (take_eob)
-            merge_state <= M_REV;
-          else if (take_plain && head_last_sb)
-            merge_state <= M_FLUSH;
+          if (take_eob || (take_plain && head_last_sb))
+            merge_state <= take_eob ? M_REV : M_FLUSH;
         M_REV:
           if (take_rev && stage_last)
             merge_state <= M_FWD;
@@ -345,10 +343,8 @@ module lmc_packer #(
       end
 
       read_wait <= read_take;
-      if (read_wait && !row_take)
-        hold_valid <= 1'b1;
-      else if (row_take)
-        hold_valid <= 1'b0;
+      if (read_wait || row_take)
+        hold_valid <= !row_take;
     end
   end
 

@@ -230,16 +230,20 @@ module lmc_regs (
   assign s_axi_arready = ~s_axi_rvalid & ~axi_rst;
 
   always @(posedge s_axi_aclk) begin
-    if (axi_rst) begin
+    if (axi_rst)
       s_axi_rvalid <= 1'b0;
-      s_axi_rdata  <= 32'd0;
-      s_axi_rresp  <= OKAY;
-    end else if (read_take) begin
+    else if (read_take)
       s_axi_rvalid <= 1'b1;
-      s_axi_rdata  <= read_known ? read_value : 32'd0;
-      s_axi_rresp  <= read_known ? OKAY : SLVERR;
-    end else if (s_axi_rready) begin
+    else if (s_axi_rready)
       s_axi_rvalid <= 1'b0;
+  end
+
+  // Data and response load under one enable. Split over the reset and the
+  // read, they left the reference an unknown next value between the two.
+  always @(posedge s_axi_aclk) begin
+    if (axi_rst || read_take) begin
+      s_axi_rdata <= (read_known && !axi_rst) ? read_value : 32'd0;
+      s_axi_rresp <= (read_known || axi_rst) ? OKAY : SLVERR;
     end
   end
 

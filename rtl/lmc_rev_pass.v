@@ -145,6 +145,7 @@ module lmc_rev_pass #(
   assign rev_blk_start = start_plain || start_coded;
 
   wire [3:0] ready_by_third = {1'b0, third_ready};   // third 3 is never ready
+  wire       third_taken    = (state == S_THIRD) && ready_by_third[third];
 
   always @(posedge clk) begin
     if (rst) begin
@@ -153,23 +154,14 @@ module lmc_rev_pass #(
       index <= 4'd0;
       word  <= 7'd0;
     end else begin
-      case (state)
-        S_THIRD:
-          if (ready_by_third[third])
-            state <= S_HEADER;
-        S_HEADER:
-          state <= S_BLOCK;
-        S_BLOCK:
-          if (start_coded) begin
-            state <= S_WORDS;
-            word  <= word_top;
-          end
-        S_WORDS:
-          if (push_word)
-            word <= word - 7'd1;
-        default:
-          state <= S_THIRD;
-      endcase
+      // Each register loads under one enable with a plain select. A load
+      // split over exclusive states left the reference an unknown next value
+      // for the states that hold it.
+      if (third_taken || state == S_HEADER || start_coded)
+        state <= third_taken ? S_HEADER : state == S_HEADER ? S_BLOCK : S_WORDS;
+
+      if (start_coded || push_word)
+        word <= start_coded ? word_top : word - 7'd1;
 
       if (block_end) begin
         if (hdr_last) begin

@@ -71,6 +71,9 @@ module lmc_tap (
   // INSTRUCTION REGISTER
   // Scan mode has its own flop, loaded with the instruction, so that the net
   // is glitch-free and can carry case analysis.
+  // Registers of the TAP load under one enable with a plain select, because
+  // loads split over exclusive states left the reference an unknown next
+  // value for the states that hold them.
   reg [3:0] ir_shift;
   reg [3:0] ir;
 
@@ -80,17 +83,12 @@ module lmc_tap (
       ir        <= IR_IDCODE;
       scan_mode <= 1'b0;
     end else begin
-      if (state == CAPTURE_IR)
-        ir_shift <= IR_CAPTURE;
-      else if (state == SHIFT_IR)
-        ir_shift <= {tap_tdi, ir_shift[3:1]};
+      if (state == CAPTURE_IR || state == SHIFT_IR)
+        ir_shift <= (state == CAPTURE_IR) ? IR_CAPTURE : {tap_tdi, ir_shift[3:1]};
 
-      if (state == TEST_LOGIC_RESET) begin
-        ir        <= IR_IDCODE;
-        scan_mode <= 1'b0;
-      end else if (state == UPDATE_IR) begin
-        ir        <= ir_shift;
-        scan_mode <= ir_shift == IR_SCAN_MODE;
+      if (state == TEST_LOGIC_RESET || state == UPDATE_IR) begin
+        ir        <= (state == TEST_LOGIC_RESET) ? IR_IDCODE : ir_shift;
+        scan_mode <= (state == UPDATE_IR) && (ir_shift == IR_SCAN_MODE);
       end
     end
   end
@@ -146,20 +144,16 @@ module lmc_tap (
   always @(posedge tap_tck or negedge tap_trst_n) begin
     if (!tap_trst_n) begin
       dr_shift <= 32'd0;
-    end else if (state == CAPTURE_DR) begin
-      dr_shift <= dr_capture;
-    end else if (state == SHIFT_DR) begin
-      dr_shift <= dr_shifted;
+    end else if (state == CAPTURE_DR || state == SHIFT_DR) begin
+      dr_shift <= (state == CAPTURE_DR) ? dr_capture : dr_shifted;
     end
   end
 
   always @(posedge tap_tck or negedge tap_trst_n) begin
     if (!tap_trst_n)
       bist_request <= 1'b0;
-    else if (state == TEST_LOGIC_RESET)
-      bist_request <= 1'b0;
-    else if (state == UPDATE_DR && select_bist)
-      bist_request <= dr_shift[0];
+    else if (state == TEST_LOGIC_RESET || (state == UPDATE_DR && select_bist))
+      bist_request <= (state == UPDATE_DR) && dr_shift[0];
   end
 
   // TEST DATA OUT
