@@ -359,6 +359,23 @@ def case_small():
     return superblocks
 
 
+# One area a superblock, three superblocks, so the last area lands in the
+# third pass slot. The 64x16 luma transforms span two above words, and the
+# second of them sits at header index 3 of its area, not the last one.
+def case_thirds():
+    rng = random.Random(9009)
+    layout = [(0, y, 64, 16, "64X16", "32X8", "32X8") for y in (0, 16, 32, 48)]
+
+    def fill(block):
+        block["tx_class"] = 0
+        block["eob"] = rng.choice((0, rng.randint(1, 24), rng.randint(1, 24)))
+        block["levels"] = draw_levels(rng, block["eob"], "workload")
+
+    superblocks = [build_superblock(layout, column, True, fill) for column in range(3)]
+    close_areas(superblocks)
+    return superblocks
+
+
 def case_reset(seed):
     rng = random.Random(seed)
     superblocks = []
@@ -377,6 +394,7 @@ CASES = {
     "small": case_small,
     "reset_a": lambda: case_reset(7007),
     "reset_b": lambda: case_reset(8008),
+    "thirds": case_thirds,
 }
 
 
