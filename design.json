@@ -75,6 +75,7 @@
       "+test=stalls +seed=3",
       "+test=biglevels",
       "+test=eobfull",
+      "+test=thirds",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=tap",

@@ -2,7 +2,7 @@
 set -u
 
 cd "$(dirname "$0")/.."
-BUILD=build/bench
+BUILD=${BUILD:-build/bench}
 mkdir -p "$BUILD/logs"
 
 # BUILD
@@ -32,7 +32,7 @@ if [ $# -gt 0 ]; then
   set -- "$*"
 else
   set -- "+test=workload" "+test=mixed" "+test=stalls +seed=3" "+test=biglevels" \
-    "+test=eobfull" "+test=core_reset" "+test=reg_reset" "+test=tap" "+test=bist" \
+    "+test=eobfull" "+test=thirds" "+test=core_reset" "+test=reg_reset" "+test=tap" "+test=bist" \
     "+test=bist_fault" "+test=regs"
 fi
 

@@ -326,6 +326,9 @@ module towanda_lmc_tb;
   int           q_index = 0;
   bit           q_enable = 1'b0;
   int           q_rate_pct = 100;
+  int           area_gap = 0;                // idle cycles ahead of every area but the first
+  int           q_area = 0;                  // areas whose first header has gone out
+  longint       q_last_send = 0;
   int           q_credits = 0;
   int           q_headers_sent = 0;
   bit           q_link_lost = 1'b0;
@@ -609,6 +612,7 @@ module towanda_lmc_tb;
   always @(posedge clk) begin : quantizer
     int available;
     bit send;
+    bit area_held;
     quantizer_random = xorshift(quantizer_random);
     if (inject_beat) begin
       q_valid <= 1'b1;
@@ -626,9 +630,14 @@ module towanda_lmc_tb;
       q_data <= {4{quantizer_random}};
     end else begin
       available = q_credits + ((q_credit === 1'b1) ? 1 : 0);
-      send = q_enable && q_index < stim_count && available > 0
+      area_held = area_gap > 0 && q_area > 0 && q_area < area_count
+                  && q_index == area_start[q_area] && cycle - q_last_send < area_gap;
+      send = q_enable && q_index < stim_count && available > 0 && !area_held
              && (q_rate_pct >= 100 || int'(quantizer_random[23:8] % 100) < q_rate_pct);
       if (send) begin
+        if (q_area < area_count && q_index == area_start[q_area])
+          q_area++;
+        q_last_send = cycle;
         q_valid <= 1'b1;
         q_header <= stim_mem[q_index][128];
         q_data <= stim_mem[q_index][127:0];
@@ -1196,6 +1205,7 @@ module towanda_lmc_tb;
     q_index = 0;
     q_headers_sent = 0;
     q_link_lost = 1'b0;
+    q_area = 0;
     q_enable = 1'b1;
   endtask
 
@@ -1350,6 +1360,22 @@ module towanda_lmc_tb;
     run_case("small", 40000);
     report_rate("small_block_positions_per_cycle");
     stop_register_monitor();
+    check_counters();
+  endtask
+
+  // ONE AREA AT A TIME
+  // Each area waits until the one before is coded, so the third that takes
+  // the last area fills only after the first third's passes are done, and
+  // the stream ends with that third. The core must then read as idle.
+  task automatic test_thirds();
+    ready_pct = 100;
+    q_rate_pct = 100;
+    area_gap = 800;
+    link_must_stay_up = 1'b1;
+    start_register_monitor();
+    run_case("thirds", 20000);
+    stop_register_monitor();
+    area_gap = 0;
     check_counters();
   endtask
 
@@ -2073,6 +2099,7 @@ module towanda_lmc_tb;
       "stalls":     test_stalls();
       "biglevels":  test_biglevels();
       "eobfull":    test_eobfull();
+      "thirds":     test_thirds();
       "core_reset": test_core_reset();
       "reg_reset":  test_reg_reset();
       "tap":        test_tap();
