@@ -110,7 +110,7 @@ The second table holds the cases of a later review of the same plan.
      - A third is freed when the reverse pass ends, while the forward pass may still have to read it, so ingest can overwrite its word 0 under the forward read.
      - serious
      - A third is freed only when both passes have made their last read of it. The level plane asserts that no read goes to a free or filling third.
-     - the level plane's assertion in every run, bench runs small and mixed (one-block areas)
+     - the level plane's assertion in every run, bench runs small and mixed (one-block areas), and bench run thirds, in which third 2 must be freed after both passes at the end of the stream. The order of the failing case, the forward pass finishing a third after the reverse pass, could not be made at the ports. The ordering rules of the output buffer keep the forward pass ahead, and in every bench run it made its last read of an area at least six cycles before the reverse pass (run record mutants_02).
    * - S5
      - The asynchronously asserted reset reaches thousands of synchronous-reset flops at any clock phase, so some ``ac_data`` bits take the reset a cycle before ``ac_valid``.
      - moderate
