@@ -23,8 +23,11 @@ set site asap7sc7p5t
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
 # FLOORPLAN
+# The outline was fixed at RTL freeze from the measured area at 50% and an
+# aspect of 5, and stays so while cells are added.
 set target_utilization 0.50
-set aspect_ratio 5.0
+set core_width 496.854
+set core_height 99.360
 set macro_edge_margin 1.0
 set core_margin 2.16
 set ingest_share [expr {60.0 / 440.0}]     ;# plan's columns over its 440 um width
@@ -34,7 +37,7 @@ set coder_share [expr {45.0 / 440.0}]
 set macro_halo 1.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
-set allowed_orientations {R0 MY}
+set allowed_orientations {R0 MY R180}
 
 # SCAN
 set scan_enable_port scan_en
@@ -65,9 +68,10 @@ set mesh_pitch 6.0
 # PLACEMENT
 set place_density 0.60
 set channel_density 50.0
+set pin_face_depth 4.0
 
 # ROUTE
-set route_overflow_limit 4
+set route_overflow_limit 0
 
 # CHECKS
 set utilization_band {0.47 0.56}

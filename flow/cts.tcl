@@ -309,18 +309,24 @@ foreach pin $sram_clock_pins {
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again now that it stands.
 set ::clock_tree_built 1
-read_constraints $sdc_file
+read_modes $slow_libs $fast_libs
 estimate_parasitics -placement
+puts "before repair"
+report_modes
 repair_design
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 repair_timing -hold -hold_margin 15
+buffer_remaining_ports
 detailed_placement
 check_placement -verbose
+check_port_buffers
 global_connect
 check_supply_pins
 
 # REPORTS
 estimate_parasitics -placement
+puts "after repair"
+report_modes
 report_design_area
 report_clock_latency -digits 1 > $build_dir/cts/latency.rpt
 report_clock_skew -digits 1 > $build_dir/cts/skew.rpt

@@ -11,9 +11,7 @@ foreach lib $fast_libs {
 file mkdir $build_dir/eco
 read_db $build_dir/route/$design.odb
 set ::clock_tree_built 1
-read_constraints $sdc_file
-define_scene slow -liberty $slow_libs
-define_scene fast -liberty $fast_libs
+read_modes $slow_libs $fast_libs
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-$signal_top_layer -clock M5-$signal_top_layer
@@ -46,6 +44,7 @@ if {$setup_before < 0 || $hold_before < 0} {
     repair_timing -setup -skip_pin_swap
   }
   repair_timing -hold -hold_margin 5
+  buffer_remaining_ports
   foreach inst $locked {
     $inst setPlacementStatus LOCKED
   }
@@ -58,6 +57,7 @@ if {$setup_before < 0 || $hold_before < 0} {
   filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
   global_connect
   check_placement -verbose
+  check_port_buffers
   check_supply_pins
   write_db $build_dir/eco/$design.odb
 } else {

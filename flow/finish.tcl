@@ -12,9 +12,7 @@ set final_dir $build_dir/final
 file mkdir $final_dir
 read_db $build_dir/eco/$design.odb
 set ::clock_tree_built 1
-read_constraints $sdc_file
-define_scene slow -liberty $slow_libs
-define_scene fast -liberty $fast_libs
+read_modes $slow_libs $fast_libs
 source $platform_dir/setRC.tcl
 
 # CHECKS
@@ -44,11 +42,51 @@ write_spef $final_dir/$design.spef
 read_spef $final_dir/$design.spef
 
 set report [open $final_dir/timing.rpt w]
-puts $report "mode func, extracted parasitics, propagated clocks"
-foreach scene {slow fast} {
-  puts $report [format "%-5s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %7.1f ps" $scene \
-    [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
-    [sta::worst_slack -min -scene $scene]]
+puts $report "extracted parasitics, propagated clocks"
+foreach mode $modes {
+  foreach corner {slow fast} {
+    set scene ${mode}_$corner
+    puts $report [format "%-18s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %7.1f ps" $scene \
+      [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+      [sta::worst_slack -min -scene $scene]]
+  }
+}
+
+# PORT BUDGETS
+# Worst slack through each interface's ports, setup at the slow corner and
+# hold at the fast one, with the port buffers in.
+proc interface_ports {patterns direction} {
+  set found {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      if {[get_property $port direction] eq $direction && [get_name $port] ni {s_axi_aclk s_axi_aresetn}} {
+        lappend found $port
+      }
+    }
+  }
+  return $found
+}
+
+proc port_slack {side ports delay scene} {
+  set paths [find_timing_paths $side $ports -path_delay $delay -scene $scene -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return "     -"
+  }
+  format %7.1f [get_property [lindex $paths 0] slack]
+}
+
+puts $report "\ninterface      budget  input setup  input hold  output setup  output hold"
+foreach {interface budget patterns} {
+  quantizer 450 {q_*}
+  coder 400 {ac_*}
+  register 1000 {s_axi_*}
+  test 8000 {tap_tms tap_tdi tap_tdo}
+} {
+  set inputs [interface_ports $patterns input]
+  set outputs [interface_ports $patterns output]
+  puts $report [format "%-12s %6d ps %12s %11s %13s %12s" $interface $budget \
+    [port_slack -from $inputs max func_slow] [port_slack -from $inputs min func_fast] \
+    [port_slack -to $outputs max func_slow] [port_slack -to $outputs min func_fast]]
 }
 close $report
 report_clock_latency -digits 1 > $final_dir/latency.rpt

@@ -42,8 +42,8 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Taps are estimated from a first outline, one every tap_distance in
-# alternate rows plus an end cap at each end of a row piece.
+# The core is the frozen one. The outline that this netlist's measured area
+# would give at the target utilization is reported beside it.
 set row_height 0.270
 set site_width 0.054
 set tap_area [um2 [$db findMaster $tap_cell]]
@@ -52,22 +52,18 @@ foreach inst $macros {
   set tall_macro [expr {max($tall_macro, double([[$inst getMaster] getHeight]) / $dbu)}]
 }
 set min_height [expr {$tall_macro + 2 * $macro_edge_margin}]
-set tap_estimate 0.0
-for {set pass 0} {$pass < 2} {incr pass} {
-  set needed [expr {$cell_area + $scan_growth + $tap_estimate + $macro_area}]
-  set core_area [expr {$needed / $target_utilization}]
-  set core_height [expr {max(sqrt($core_area / $aspect_ratio), $min_height)}]
-  set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-  set core_width [expr {ceil($aspect_ratio * $core_height / $site_width) * $site_width}]
-  set rows [expr {int(round($core_height / $row_height))}]
-  set tap_estimate [expr {$rows * ($core_width / (2.0 * $tap_distance) + 2 + 2 * [llength $macros]) * $tap_area}]
-}
+set rows [expr {int(round($core_height / $row_height))}]
+set tap_estimate [expr {$rows * ($core_width / (2.0 * $tap_distance) + 2 + 2 * [llength $macros]) * $tap_area}]
+set needed [expr {$cell_area + $scan_growth + $tap_estimate + $macro_area}]
 puts [format "FLOORPLAN cells %.0f um2, scan growth %.0f um2, taps %.0f um2, macros %.0f um2" \
   $cell_area $scan_growth $tap_estimate $macro_area]
-puts [format "FLOORPLAN core %.0f um2 at %.0f%%: %.3f x %.3f um (%d rows), least height %.1f um" \
-  [expr {$core_width * $core_height}] [expr {100 * $target_utilization}] $core_width $core_height $rows $min_height]
-if {$core_height <= $min_height + $row_height} {
-  puts "FLOORPLAN height is held at the macros' least height, so utilization falls below the target"
+puts [format "FLOORPLAN frozen core %.3f x %.3f um (%d rows), least height %.1f um" \
+  $core_width $core_height $rows $min_height]
+puts [format "FLOORPLAN this netlist would need %.0f um2 of core at %.0f%%, the frozen core has %.0f um2 (%.1f%% used)" \
+  [expr {$needed / $target_utilization}] [expr {100 * $target_utilization}] [expr {$core_width * $core_height}] \
+  [expr {100 * $needed / ($core_width * $core_height)}]]
+if {$core_height < $min_height} {
+  error "the frozen core is lower than the macros need"
 }
 
 set core_llx $core_margin
@@ -83,7 +79,12 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Each third of the level plane is a pair with the even macro mirrored, so the
 # two pin faces look at each other across the channel that holds its read
 # steering. The pairs stand back to back from the west end of the plane. The
-# line buffer and both output banks face west towards the passes and the packer.
+# line buffer and output bank 0 face west towards the passes and the packer.
+# Output bank 1 faces east (R180), because most of its readers, the packer's
+# merge and the coder-link stage, sit east of it, and with its pins to the
+# west its read data ran under or around the bank. Turned rather than
+# mirrored, its read data pins come to the north end of the face, next to
+# the band, where the read data leaves the crowded south corner.
 proc macro_size {inst} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set master [$inst getMaster]
@@ -142,9 +143,9 @@ set group_x [expr {$group_east - $group_width}]
 lassign [macro_size $line_buffer] buffer_width buffer_height
 put_macro $line_buffer $group_x [expr {$core_ury - $macro_edge_margin - $buffer_height}] R0
 set cursor [expr {double([[$line_buffer getBBox] xMax]) / $dbu}]
-for {set bank 0} {$bank < 2} {incr bank} {
+foreach bank {0 1} orientation {R0 R180} {
   set inst [dict get $output_banks $bank]
-  put_macro $inst [expr {$cursor + $output_channel}] $macro_y R0
+  put_macro $inst [expr {$cursor + $output_channel}] $macro_y $orientation
   set cursor [expr {double([[$inst getBBox] xMax]) / $dbu}]
 }
 set group_x [expr {double([[$line_buffer getBBox] xMin]) / $dbu}]
@@ -155,6 +156,34 @@ puts [format "FLOORPLAN level plane %.1f to %.1f um, output group %.1f to %.1f u
 foreach inst $macros {
   set halo [expr {round($macro_halo * $dbu)}]
   $inst setHalo $halo $halo $halo $halo
+}
+
+# STRIPS AT THE EDGES
+# The strip between a macro and the die edge that it stands against holds no
+# rows, yet global routing ran packer nets east and west through it under the
+# output banks and overflowed where it opens out at the bank corner. Routing
+# blockages on the low horizontal layers close each such strip, so that nets
+# cross the macros on M6 or in the north band. Each blockage stops a halo
+# short of the macro's sides, which leaves the router room to reach the pins
+# at the corners of the pin face.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set strip_layers {M2 M3 M4}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set strips {}
+  if {[$box yMin] - [$core yMin] < 2 * $dbu} {
+    lappend strips [list [$die yMin] [$box yMin]]
+  }
+  if {[$core yMax] - [$box yMax] < 2 * $dbu} {
+    lappend strips [list [$box yMax] [$die yMax]]
+  }
+  foreach strip $strips {
+    foreach layer $strip_layers {
+      odb::dbObstruction_create $block [[$db getTech] findLayer $layer] \
+        [expr {[$box xMin] + $halo}] [lindex $strip 0] [expr {[$box xMax] - $halo}] [lindex $strip 1]
+    }
+  }
 }
 
 # ROWS AND TAPS

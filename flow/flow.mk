@@ -61,8 +61,9 @@ place-check: $(PLACE_DIR)/towanda_lmc.def scripts/check_floorplan.tcl
 	DEF=$(abspath $(PLACE_DIR)/towanda_lmc.def) $(CHECK_FLOORPLAN) < /dev/null
 
 # The check must reject a copy of the placed design with one level plane macro
-# turned R90, and one with a quantizer pin moved off the west edge.
-FLOORPLAN_FAULTS := turned_macro moved_pin
+# turned R90, one with a quantizer pin moved off the west edge, and one whose
+# die is taller than the frozen outline.
+FLOORPLAN_FAULTS := turned_macro moved_pin grown_die
 
 place-check-fails: $(PLACE_DIR)/towanda_lmc.def scripts/check_floorplan.tcl \
   $(foreach fault,$(FLOORPLAN_FAULTS),tests/cases/$(fault).sed)

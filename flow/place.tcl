@@ -34,11 +34,48 @@ foreach left [lrange $macro_boxes 0 end-1] right [lrange $macro_boxes 1 end] {
   }
 }
 
+# PIN FACES
+# A macro whose pins face open ground, rather than a channel, had the cells
+# of its readers packed against the pin face, and global routing overflowed
+# there by a track. A strip in front of each such face is held to the same
+# density as the channels.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set depth [expr {round($pin_face_depth * $dbu)}]
+  if {[$inst getOrient] in {MY R180}} {
+    set face [list [$box xMax] [expr {[$box xMax] + $depth}]]
+  } else {
+    set face [list [expr {[$box xMin] - $depth}] [$box xMin]]
+  }
+  set open 1
+  foreach other $macro_boxes {
+    if {[lindex $other 0] < [lindex $face 1] && [lindex $other 2] > [lindex $face 0] &&
+        [lindex $other 1] < [$box yMax] && [lindex $other 3] > [$box yMin]} {
+      set open 0
+    }
+  }
+  if {$open} {
+    set blockage [odb::dbBlockage_create $block [lindex $face 0] [$box yMin] [lindex $face 1] [$box yMax]]
+    $blockage setSoft
+    $blockage setMaxDensity $channel_density
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
 source [file join $flow_dir scan_stitch.tcl]
+
+# PORT BUFFERS
+# buffer_ports leaves out inputs under case analysis (the scan enable), which
+# get theirs from the second step.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+buffer_remaining_ports
+check_port_buffers
 
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
@@ -48,33 +85,56 @@ detailed_placement
 improve_placement
 
 # SCAN CHAIN BRANCHES
-mend_chain_branches
-
 # Stitching a chain again leaves the repair buffers of its old links with
 # no load. They are removed, and so is any buffer that this leaves idle.
-set idle_found 1
-while {$idle_found} {
-  set idle_found 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      continue
+proc remove_idle_buffers {} {
+  set block [ord::get_db_block]
+  set idle_found 1
+  while {$idle_found} {
+    set idle_found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output_net [[$inst findITerm Y] getNet]
+      if {$output_net ne "NULL" && ([llength [$output_net getITerms]] > 1 || [llength [$output_net getBTerms]] > 0)} {
+        continue
+      }
+      foreach term [$inst getITerms] {
+        $term disconnect
+      }
+      odb::dbInst_destroy $inst
+      if {$output_net ne "NULL"} {
+        odb::dbNet_destroy $output_net
+      }
+      set idle_found 1
     }
-    set output_net [[$inst findITerm Y] getNet]
-    if {$output_net ne "NULL" && ([llength [$output_net getITerms]] > 1 || [llength [$output_net getBTerms]] > 0)} {
-      continue
-    }
-    foreach term [$inst getITerms] {
-      $term disconnect
-    }
-    odb::dbInst_destroy $inst
-    if {$output_net ne "NULL"} {
-      odb::dbNet_destroy $output_net
-    }
-    set idle_found 1
   }
 }
+
+proc branch_fault_count {} {
+  set count 0
+  for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+    incr count [branch_faults $chain]
+  }
+  return $count
+}
+
+# Legalizing a chain stitched again can move another flop next to the
+# middle of the core across it. Such a link then gets a latch of its own,
+# and latching and legalizing repeat until no link crosses a branch, three
+# rounds at most.
+mend_chain_branches
+remove_idle_buffers
+buffer_remaining_ports
 detailed_placement
+for {set round 0} {$round < 3 && [branch_fault_count] > 0} {incr round} {
+  latch_crossing_links
+  detailed_placement
+}
+chain_record
 check_chain_branches
+check_port_buffers
 check_placement -verbose
 global_connect
 check_supply_pins

@@ -11,9 +11,7 @@ foreach lib $fast_libs {
 file mkdir $build_dir/route
 read_db $build_dir/cts/$design.odb
 set ::clock_tree_built 1
-read_constraints $sdc_file
-define_scene slow -liberty $slow_libs
-define_scene fast -liberty $fast_libs
+read_modes $slow_libs $fast_libs
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-$signal_top_layer -clock M5-$signal_top_layer
@@ -36,10 +34,8 @@ proc count_violations {report} {
   return $count
 }
 
-# A few gcell edges over by one track at the macro corners are left to the
-# detailed router, which must then end with no violation at all. More than
-# route_overflow_limit edges stops the stage, since that is congestion the
-# floorplan or placement has to answer.
+# Detailed routing starts only from a global route with no overflow, since
+# an overflow is congestion that the floorplan or placement has to answer.
 proc route_globally {report} {
   global route_overflow_limit
   file delete $report
@@ -47,9 +43,6 @@ proc route_globally {report} {
   set edges [count_violations $report]
   if {$edges > $route_overflow_limit} {
     error "global route overflows on $edges gcell edges, see $report"
-  }
-  if {$edges > 0} {
-    puts "global route leaves $edges overflowing gcell edges to detailed routing, see $report"
   }
 }
 
@@ -60,13 +53,13 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 repair_timing -hold -hold_margin 10
+buffer_remaining_ports
 detailed_placement
 check_placement -verbose
+check_port_buffers
 route_globally $build_dir/route/congestion_repaired.rpt
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_modes
 
 # DETAILED ROUTE
 detailed_route -output_drc $build_dir/route/drc.rpt -droute_end_iter 64 -verbose 1

@@ -324,6 +324,47 @@ proc mend_chain_branches {} {
   }
 }
 
+# A link that legalizing moved across the middle after the chain was
+# stitched again gets a latch of its own at the scan input of its second
+# flop, on the first flop's clock net and place, rather than another
+# stitch, which would move other flops again.
+proc latch_crossing_links {} {
+  global block latch_master chain_elements scan_chains
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set elements {}
+    set previous {}
+    foreach inst [dict get $chain_elements $chain] {
+      if {$previous ne {} && ![string match DLL* [[$previous getMaster] getName]] &&
+          [clock_branch $previous] ne [clock_branch $inst] && [string match DLL* [[$inst getMaster] getName]]} {
+        # A latch that legalizing moved away from its flop goes back beside it.
+        lassign [$previous getLocation] x y
+        $inst setLocation $x $y
+        puts "SCAN chain $chain: latch [$inst getName] back beside [$previous getName]"
+      } elseif {$previous ne {} && ![string match DLL* [[$previous getMaster] getName]] &&
+          [clock_branch $previous] ne [clock_branch $inst]} {
+        set latch_name "scan_lockup_${chain}_[$inst getId]"
+        set latch [odb::dbInst_create $block $latch_master $latch_name]
+        set latch_net [odb::dbNet_create $block ${latch_name}_out]
+        set scan_input [$inst findITerm SI]
+        set link_net [$scan_input getNet]
+        $scan_input disconnect
+        [$latch findITerm D] connect $link_net
+        [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+        [$latch findITerm Q] connect $latch_net
+        $scan_input connect $latch_net
+        lassign [$previous getLocation] x y
+        $latch setLocation $x $y
+        $latch setPlacementStatus PLACED
+        lappend elements $latch
+        puts "SCAN chain $chain: latch $latch_name on the link into [$inst getName]"
+      }
+      lappend elements $inst
+      set previous $inst
+    }
+    dict set chain_elements $chain $elements
+  }
+}
+
 proc check_chain_branches {} {
   for {set chain 0} {$chain < $::scan_chains} {incr chain} {
     set faults [branch_faults $chain]

@@ -1,5 +1,7 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/config.tcl
+set frozen_width $core_width
+set frozen_height $core_height
 
 set failures 0
 proc fail {message} {
@@ -29,7 +31,7 @@ if {$signal_top_layer ne $limit_signal_layer || $supply_top_layer ne $limit_supp
   pass "flow layers match the limits: signals to $signal_top_layer, supply to $supply_top_layer"
 }
 foreach orientation $allowed_orientations {
-  if {$orientation ni {R0 MY}} {
+  if {$orientation ni {R0 MY R180}} {
     fail "flow allows macro orientation $orientation"
   }
 }
@@ -49,6 +51,16 @@ set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
 # OUTLINE AND UTILIZATION
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+if {abs($core_width - $frozen_width) > 0.001 || abs($core_height - $frozen_height) > 0.001 ||
+    abs($die_width - $frozen_width - 2 * $core_margin) > 0.001 || abs($die_height - $frozen_height - 2 * $core_margin) > 0.001} {
+  fail [format "outline moved: core %.3f x %.3f um, die %.3f x %.3f um, frozen core %.3f x %.3f um" \
+    $core_width $core_height $die_width $die_height $frozen_width $frozen_height]
+} else {
+  pass [format "frozen outline: die %.3f x %.3f um (%.0f um2), core %.3f x %.3f um" \
+    $die_width $die_height [expr {$die_width * $die_height}] $core_width $core_height]
+}
 set aspect [expr {$core_width / $core_height}]
 if {$aspect < [lindex $aspect_band 0] || $aspect > [lindex $aspect_band 1]} {
   fail [format "core aspect %.2f outside %s" $aspect $aspect_band]
@@ -59,10 +71,14 @@ if {$aspect < [lindex $aspect_band 0] || $aspect > [lindex $aspect_band 1]} {
 set macros {}
 set cells {}
 set used_area 0.0
+set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend macros $inst
+  } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    lappend cells $inst
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   } elseif {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
     continue
   } else {
@@ -74,7 +90,8 @@ set utilization [expr {$used_area / ($core_width * $core_height)}]
 if {$utilization < [lindex $utilization_band 0] || $utilization > [lindex $utilization_band 1]} {
   fail [format "utilization %.1f%% outside %s" [expr {100 * $utilization}] $utilization_band]
 } else {
-  pass [format "utilization %.1f%% (cells, taps and macros over the core)" [expr {100 * $utilization}]]
+  pass [format "utilization %.1f%% against %.0f%% at the freeze (cells, taps and macros over the core), standard cells %.1f%% of the core" \
+    [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $cell_area / ($core_width * $core_height)}]]
 }
 
 # MACROS
@@ -103,9 +120,9 @@ foreach inst $macros {
     }
   }
 
-  # The pin face is west for R0 and east for MY. Its channel runs to the
+  # The pin face is west for R0 and east for MY and R180. Its channel runs to the
   # next macro that shares some of its height, or to the core edge.
-  set pins_east [expr {$orientation eq "MY"}]
+  set pins_east [expr {$orientation in {MY R180}}]
   set channel [expr {$pins_east ? [um [expr {[$core xMax] - [$box xMax]}]] : [um [expr {[$box xMin] - [$core xMin]}]]}]
   foreach other $macros {
     if {$other eq $inst} {
