@@ -3,9 +3,10 @@ CHECK_DEF ?= $(PLACE_DIR)/towanda_lmc.def
 BIST_NETLIST ?= $(NETLIST)
 SLVT_DESIGN ?= $(firstword $(wildcard $(CHECK_DEF)) $(NETLIST))
 
-CHECKS := check-reset check-bist-netlist check-slvt check-util check-chains check-scan-shift
-CHECK_FAULTS := check-reset-fails check-bist-fails check-slvt-fails check-util-fails check-scan-shift-fails \
-  check-random-start-fails
+CHECKS := check-reset check-random-start check-bist-netlist bist-table check-slvt check-util check-chains \
+  check-scan-shift scan-skew check-views view-latency
+CHECK_FAULTS := check-reset-fails check-random-start-fails check-bist-fails bist-table-fails check-slvt-fails \
+  check-util-fails check-scan-shift-fails chains-view-fails check-views-fails
 
 .PHONY: check-all check-faults check-bist-rtl check-scan-shift-bench check-random-start $(CHECKS) $(CHECK_FAULTS)
 
