@@ -369,6 +369,13 @@ Scan mode is the decoded SCAN_MODE instruction of the TAP, and the scan
 modes set it by case analysis on that net, because the tester selects the
 instruction before it starts scan and holds it while scan runs.
 
+From the clock tree on, the layout stages load all four modes, each at the
+slow and fast corners, and repair setup and hold across all eight at once.
+A shift path or a scan port then gets its hold buffers from the mode that
+times it, and no fix is made by hand. Every port that switches has a buffer
+beside its pin (``BUFx4``, sized by repair), except the three clock ports,
+which drive the tree's root buffers.
+
 Test
 ----
 
@@ -413,8 +420,13 @@ report does. With six lanes (``route_03``):
    * - core at 50%
      - 49,367
 
-At 5:1 this gives a core of 496.9 x 99.4 um and a die of 501.2 x 103.7 um,
-with 2.16 um for the pins on every side. The core is well above the 86 um
+At 5:1 this gives a core of 496.854 x 99.360 um (368 rows) and a die of
+501.174 x 103.680 um (51,962 um2), with 2.16 um for the pins on every side.
+These figures were fixed at RTL freeze and stand in the flow settings as
+numbers, so that port buffers, hold buffers or an RTL fix do not move the
+outline. The floorplan stage still prints what the netlist in hand would
+need at 50%, and the utilization check reports the used share of the fixed
+core against the 50% of the freeze. The core is well above the 86 um
 that upright macros need, so the macros stand upright (R0 and MY only) and
 keep the direction of their M4 pins and supply stripes. The plan's estimate
 of 6,800 um2 of cells was low because the RTL holds about 16,700 flops
@@ -443,7 +455,13 @@ against the 10,000 planned.
 The macros stand 1 um inside the core's south edge (the line buffer 1 um
 inside its north edge), and a band of about 14 um above the south-aligned
 groups carries the clock trunk and the east-west traffic that does not
-take M6 over the macros. M6 is the only horizontal signal layer above the
+take M6 over the macros. The strip between each macro and the die edge
+that it stands against has no rows, and global routing used it for
+east-west nets under the output banks, overflowing where it opens out at
+the bank corner. Routing blockages on M2 to M4 close each strip, a halo
+short of the macro's sides so that the pins at the corners of the pin face
+stay reachable, and detailed routing starts only from a global route with
+no overflow. M6 is the only horizontal signal layer above the
 macros, with 1,312 tracks over 84 um, so only selected read ports, never
 raw macro outputs, cross a group.
 
