@@ -427,8 +427,8 @@ numbers, so that port buffers, hold buffers or an RTL fix do not move the
 outline. The floorplan stage still prints what the netlist in hand would
 need at 50%, and the utilization check reports the used share of the fixed
 core against the 50% of the freeze. The core is well above the 86 um
-that upright macros need, so the macros stand upright (R0 and MY only) and
-keep the direction of their M4 pins and supply stripes. The plan's estimate
+that upright macros need, so the macros stand upright and
+keep the direction of their M4 pins and supply stripes (R0, MY and R180). The plan's estimate
 of 6,800 um2 of cells was low because the RTL holds about 16,700 flops
 against the 10,000 planned.
 
@@ -447,8 +447,10 @@ against the 10,000 planned.
    * - 199 to 380
      - reverse lanes and window, forward lanes, packer
    * - 380 to 447
-     - line buffer (north) and the two output buffer macros, pins facing
-       west across 8 um channels
+     - line buffer (north) and the two output buffer macros; the line
+       buffer and bank 0 face west across 8 um channels, bank 1 is turned
+       (R180) to face east towards its readers, with its read data pins at
+       the north end of the face
    * - 447 to 497
      - coder-link stage at the east edge
 
@@ -461,7 +463,9 @@ east-west nets under the output banks, overflowing where it opens out at
 the bank corner. Routing blockages on M2 to M4 close each strip, a halo
 short of the macro's sides so that the pins at the corners of the pin face
 stay reachable, and detailed routing starts only from a global route with
-no overflow. M6 is the only horizontal signal layer above the
+no overflow. A pin face that opens onto placed cells rather than a channel
+(line buffer, bank 1) has a 4 um strip in front of it held to half density
+in placement, as the channels are. M6 is the only horizontal signal layer above the
 macros, with 1,312 tracks over 84 um, so only selected read ports, never
 raw macro outputs, cross a group.
 
