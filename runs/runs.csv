@@ -15,3 +15,4 @@ test_01,views,,,,,,
 test_01,bist,,,,,,
 test_01,scan_shift,,,,,,
 views_01,views,86.2,0.0,12.0,,0,25268
+mutants_02,mutants,,,,,,
