@@ -30,7 +30,7 @@ to each scan-port path.
 Results
 -------
 
-Tree stage of the experiment ``expA`` (the six-lane netlist of
+Tree stage of the experiment route_04b (the six-lane netlist of
 ``route_03``, placement parasitics, propagated clocks), worst slack in ps:
 
 .. list-table::
@@ -73,10 +73,10 @@ Tree stage of the experiment ``expA`` (the six-lane netlist of
      - 15.0
 
 mbist follows func within 1 ps. After routing and the flow's extraction
-(``expA``, final stage) the worst hold was +27.5 ps (slow) and +13.0 ps
+(route_04b, final stage) the worst hold was +27.5 ps (slow) and +13.0 ps
 (fast) in func and mbist, and +22.0 ps and +13.0 ps in both scan modes.
 The sign-off figures of the released database are in its own record.
 
-The eight scenes make the tree stage slower: 5.7 minutes in ``expA``
+The eight scenes make the tree stage slower: 5.7 minutes in route_04b
 against 1.4 minutes for the same netlist with one mode, both on eight
 threads beside other runs.

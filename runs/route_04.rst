@@ -31,9 +31,10 @@ strip and the die margin, or around its corner.
 What was tried
 --------------
 
-Each row is one run to global route. The first three used the
-``route_03`` netlist, runs 2 and 3 the RTL with the array-end fixes, and
-run 4 and ``expD`` the RTL with the x fixes as well:
+Each row is one run to global route, listed in ``runs/runs.csv`` with the
+commit whose working tree it was made from. The first three used the
+``route_03`` netlist, route_04d and route_04e the RTL with the array-end
+fixes, and route_04f and route_04g the RTL with the x fixes as well:
 
 .. list-table::
    :header-rows: 1
@@ -42,31 +43,31 @@ run 4 and ``expD`` the RTL with the x fixes as well:
      - change
      - global route
      - detailed route
-   * - session's first build
+   * - route_04a, the session's first build
      - none
      - 3 edges, south-east corner of bank 1
      - clean (limit then 4)
-   * - ``expA``
+   * - route_04b (``expA``)
      - port buffers, repairs in every mode
      - 2 and 3 edges, same corner
      - clean (limit then 4)
-   * - ``expB``
+   * - route_04c (``expB``)
      - macros flush with the core's south edge
      - 6 edges, same corner, now in the die margin
      - not run
-   * - run 2
+   * - route_04d
      - strips between macros and die edge closed on M2 to M4
      - clean
      - 18 violations (M4 spacing at the corners of each pin face)
-   * - run 3
+   * - route_04e
      - those blockages kept a halo short of the macro sides
      - 2 edges at x 449.7 to 452.6 um, y 9.1 um, east of bank 1
      - not run
-   * - run 4
+   * - route_04f
      - bank 1 mirrored (MY), pins to the east
      - 2 edges at x 449.2 and 454.3 um, y 11.4 um, at its pin face
      - not run
-   * - ``expD``
+   * - route_04g (``expD``)
      - bank 1 turned (R180), half-density strip 4 um deep in front of
        every open pin face
      - clean, setup +79.7 ps after repair
@@ -86,6 +87,6 @@ Decision
 The flow keeps the strip blockages (a halo short of each macro's sides),
 turns bank 1 to R180, holds open pin faces to half density in placement,
 and stops on any global-route overflow. The floorplan check accepts R180
-for a macro whose pins face east. ``expD`` was a trial on the current RTL;
+for a macro whose pins face east. route_04g was a trial on the current RTL;
 the released database is routed by the same scripts, and its own record
 gives its figures.
