@@ -385,7 +385,11 @@ Test
   within one flop.
 - A lockup latch (``DLLx1``) goes wherever a chain passes between ``clk``
   and ``s_axi_aclk`` flops or between two first-level branches of the
-  clock trunk.
+  clock trunk. Taps within one half are balanced to one target, and on
+  the released database the 159 links between them had at most 67.7 ps
+  (SS) and 39.2 ps (FF) of shift skew against 67.2 and 37.0 ps inside one
+  tap's tree, with hold slack of at least +49.2 and +17.1 ps
+  (``scan_skew_01``), so they take no latch.
 - March C- runs on all nine macros in parallel from one sequencer. Each
   collar compares its own read data and keeps its own fail flag.
 - The TAP gives IDCODE, BYPASS, BIST_START, BIST_STATUS and SCAN_MODE. The
