@@ -84,9 +84,10 @@ route: $(ROUTE_DIR)/towanda_lmc.odb
 eco: $(ECO_DIR)/towanda_lmc.odb
 final: $(FINAL_DIR)/towanda_lmc.def $(FINAL_DIR)/towanda_lmc.v $(FINAL_DIR)/towanda_lmc.spef
 gds: $(FINAL_DIR)/towanda_lmc.gds
+# The kit has one set of extraction rules, so one SPEF serves every corner.
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/towanda_lmc_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/towanda_lmc_$(mode).sdc) $(VIEWS_DIR)/towanda_lmc.lef \
-  $(VIEWS_DIR)/towanda_lmc_chains.txt
+  $(VIEWS_DIR)/towanda_lmc_chains.txt $(FINAL_DIR)/towanda_lmc.gds $(FINAL_DIR)/towanda_lmc.v $(FINAL_DIR)/towanda_lmc.spef
 layout-picture: runs/layout.png runs/floorplan.png
 
 # SKEW ON SCAN LINKS
