@@ -6,7 +6,8 @@ its nine SRAM macros. Both are reached through the IEEE 1149.1 TAP, which
 selects scan mode and starts and reads BIST. Every flop is a scan flop
 except the TAP's own flops, the asynchronous pair of each reset
 synchronizer and the first stage of each two-flop synchronizer. The chain
-and BIST figures below come from run ``test_01`` (``runs/test_01.rst``).
+and BIST figures below come from the release database, run ``release_1_0``
+(``runs/release_1_0.rst``).
 
 Test access port
 ----------------
@@ -143,11 +144,15 @@ shifting the chains and 0 capturing.
      - 6 ns up to the next rising edge
 
 The constraints allow inputs to change from 0 to 4 ns after the edge and
-outputs to take up to 6 ns. We keep input changes 1 ns clear of the edge,
-because hold from ``scan_in`` to the first flop of two chains failed by
-55 ps in ``signoff_01``. Because ``scan_en`` is held by case analysis in
-both modes and never timed, it is changed only while both clocks are low,
-at least one full period before the next rising edge.
+outputs to take up to 6 ns. The flow repairs hold under both scan modes, so
+an input that changes right at the edge is timed. In ``release_1_0`` the
+worst hold of the two scan modes is +12.7 ps at FF with flow extraction
+(``build/final/timing.rpt``), and the sign-off figures are in the release
+record. We still keep input changes 1 ns clear of the edge, because a
+tester cannot place its edges to within 12.7 ps. Because
+``scan_en`` is held by case analysis in both modes and never timed, it is
+changed only while both clocks are low, at least one full period before
+the next rising edge.
 
 A pattern runs as follows:
 
@@ -205,14 +210,14 @@ Scan chains
 The chains are cut from the placement along the strip and stitched from
 each flop's QN to the next flop's SI. ASAP7's scan flop (``SDFH``) has only
 a QN output, and the bit inverts at every flop. Repair has also put
-inverters into some links. In ``test_01`` they stand in runs of two or
-four within a link, and flop k of every chain holds the ``scan_in`` bit
-true for odd k and inverted for even k. A lockup latch (``DLL``), open
-while its clock is low, stands wherever a chain passes between ``clk`` and
-``s_axi_aclk`` flops or between the west and east halves of the ``clk``
-trunk. A latch adds no shift cycle.
+inverters into some links. In ``release_1_0`` there are 120 of them, in
+runs of two, four or six within a link, and flop k of every chain holds
+the ``scan_in`` bit true for odd k and inverted for even k. A lockup latch
+(``DLL``), open while its clock is low, stands wherever a chain passes
+between ``clk`` and ``s_axi_aclk`` flops or between the west and east
+halves of the ``clk`` trunk. A latch adds no shift cycle.
 
-.. list-table:: Chains of the final database, run ``test_01``
+.. list-table:: Chains of the final database, run ``release_1_0``
    :header-rows: 1
 
    * - chain
@@ -223,22 +228,22 @@ trunk. A latch adds no shift cycle.
    * - 0
      - 1,042
      - 0
-     - 4
+     - 0
      - true
    * - 1
      - 1,042
-     - 1 (``scan_lockup_1_0`` on ``clk``, after flop 1,000, into the register domain)
+     - 1 (``scan_lockup_1_0`` on ``clk``, after flop 1,029, into the register domain)
      - 0
      - true
    * - 2
      - 1,042
-     - 1 (``scan_lockup_2_0`` on ``s_axi_aclk``, after flop 86, out of the register domain)
-     - 16
+     - 1 (``scan_lockup_2_0`` on ``s_axi_aclk``, after flop 115, out of the register domain)
+     - 18
      - true
    * - 3
      - 1,042
      - 0
-     - 16
+     - 10
      - true
    * - 4
      - 1,042
@@ -248,37 +253,52 @@ trunk. A latch adds no shift cycle.
    * - 5
      - 1,042
      - 0
-     - 2
+     - 4
      - true
    * - 6
      - 1,042
-     - 1 (``scan_lockup_6_0`` on ``clk``, after flop 603, west to east half)
-     - 2
+     - 1 (``scan_lockup_6_0`` on ``clk``, after flop 501, west to east half)
+     - 6
      - true
    * - 7
      - 1,042
      - 0
-     - 12
+     - 6
      - true
-   * - 8 to 12
+   * - 8
      - 1,041
      - 0
      - 4
      - inverted
-   * - 13
-     - 1,041
-     - 0
-     - 0
-     - inverted
-   * - 14
+   * - 9
      - 1,041
      - 0
      - 6
      - inverted
-   * - 15
+   * - 10
+     - 1,041
+     - 0
+     - 12
+     - inverted
+   * - 11, 12
+     - 1,041
+     - 0
+     - 8
+     - inverted
+   * - 13
+     - 1,041
+     - 0
+     - 6
+     - inverted
+   * - 14
      - 1,041
      - 0
      - 18
+     - inverted
+   * - 15
+     - 1,041
+     - 0
+     - 10
      - inverted
 
 The chains hold 16,664 flops and 3 lockup latches in all. The chain order
@@ -295,24 +315,31 @@ through SI pins, link buffers, inverters and latches to ``scan_out``, and
 it fails when a chain is broken, branches, ends at another chain's port, or
 leaves a scan flop out. ``make chains-view-fails`` shows it refusing a copy
 of the final DEF in which one flop's SI is moved onto ``scan_in[3]``. The
-start of chain 1 and its latch, from ``test_01``:
+start of chain 1, its latch and its end, from ``release_1_0``:
 
 .. code-block:: text
 
    chain 1 scan_in[1] to scan_out[1]: length 1042, lockup latches 1, link inverters 0, scan_out true
           port     scan_in[1]                                                                      true
-        1 flop     u_ingest.fifo_mem\[5\]\[62\]$_DFFE_PP_                   SDFHx1_ASAP7_75t_R     true
-        2 flop     u_ingest.fifo_mem\[5\]\[23\]$_DFFE_PP_                   SDFHx1_ASAP7_75t_R     inverted
+        1 flop     u_ingest.fifo_mem\[7\]\[63\]$_DFFE_PP_                   SDFHx1_ASAP7_75t_R     true
+        2 flop     u_ingest.fifo_mem\[5\]\[63\]$_DFFE_PP_                   SDFHx1_ASAP7_75t_R     inverted
    ...
-     1000 flop     u_ingest.fifo_mem\[6\]\[64\]$_DFFE_PP_                   SDFHx1_ASAP7_75t_R     inverted
-          latch    scan_lockup_1_0                                          DLLx2_ASAP7_75t_R      true     on clk
-     1001 flop     u_regs.scratch\[18\]$_DFFE_PP_                           SDFHx1_ASAP7_75t_R     true
+     1029 flop     u_regs.u_core.errors_clear_seen$_DFF_P_                  SDFHx1_ASAP7_75t_R     true
+          latch    scan_lockup_1_0                                          DLLx1_ASAP7_75t_R      inverted on clk
+     1030 flop     u_regs.errors_clear_mask\[2\]$_DFFE_PP_                  SDFHx1_ASAP7_75t_R     inverted
+     1031 flop     u_regs.errors_clear_toggle$_DFFE_PP_                     SDFHx1_ASAP7_75t_R     true
    ...
-     1042 flop     u_regs.w_data\[28\]$_DFFE_PP_                            SDFHx1_ASAP7_75t_R     inverted
+     1042 flop     u_regs.aw_addr\[9\]$_DFFE_PP_                            SDFHx1_ASAP7_75t_R     inverted
           port     scan_out[1]                                                                     true
 
 The chain order changes with every layout run, so patterns are generated
 from the view of the database that is taped out.
+
+The shift of every chain was also simulated on a netlist written from the
+final DEF of ``release_1_0`` (``make check-scan-shift``). Each chain
+returned its ``scan_in`` stream at ``scan_out`` after 1,042 shifts (chains
+0 to 7) or 1,041 shifts and inverted (chains 8 to 15), as in the table
+above.
 
 BIST
 ----
@@ -367,12 +394,13 @@ bit is kept. The tester polls BIST_STATUS until done is set. With the core
 idle at the request, it can instead wait 3,000 ``clk`` cycles and read
 once.
 
-In ``test_01`` the final netlist ran BIST once clean and once with a stuck
-read bit planted in each macro (``make bist-table``). Done was not yet set
-at the capture 2,640 cycles after the request and was set at the one
-2,940 cycles after it, in every run.
+In ``release_1_0`` the final netlist ran BIST once clean and once with a
+stuck read bit planted in each macro (``make bist-table``). Done was not
+yet set at the capture 2,640 cycles after the request and was set at the
+one 2,940 cycles after it, in every run. Each planted fault set its own
+macro's flag and no other.
 
-.. list-table:: BIST on the final netlist, run ``test_01``
+.. list-table:: BIST on the final netlist, run ``release_1_0``
    :header-rows: 1
 
    * - planted fault
