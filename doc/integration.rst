@@ -8,22 +8,21 @@ what the chip needs to place, feed, clock, reset and time it. Ports and
 registers are in the interface note, and function, clocking and test in the
 design plan.
 
-The layout will be rebuilt with port buffers before hand-off, so every
-figure below names the run it came from. ``views_01`` is the check of the
-hand-off views on the final database of a complete earlier build (flow
-extraction: setup WNS +86.2 ps at SS, hold WNS +12.0 ps at FF), recorded in
-``runs/views_01.rst``.
+Every figure below comes from the release database, run ``release_1_0``
+(``runs/release_1_0.rst``), with a buffer on every switching port. Its flow
+extraction gives setup WNS +81.8 ps at SS and hold WNS +12.7 ps at FF over
+all four modes, and the sign-off figures are in the release record.
 
 Outline and pins
 ----------------
 
-The outline is frozen in ``flow/config.tcl``: a core of 496.854 x 99.360 um
-inside a die of 501.174 x 103.680 um, with 2.16 um between core and die on
-every side. The block is a 5:1 strip meant to sit between motion search
-(north) and the loop filter (south), with data flowing west to east. No pin
-sits on the south edge.
+The outline is fixed in ``flow/config.tcl`` at a core of
+496.854 x 99.360 um inside a die of 501.174 x 103.680 um, with 2.16 um
+between core and die on every side. The block is a 5:1 strip meant to sit
+between motion search (north) and the loop filter (south), with data
+flowing west to east. No pin sits on the south edge.
 
-.. list-table:: Pin groups (``views_01``, read from the final DEF)
+.. list-table:: Pin groups (``release_1_0``, read from the final DEF)
    :header-rows: 1
 
    * - edge
@@ -34,17 +33,17 @@ sits on the south edge.
    * - west
      - ``q_*`` (quantizer link)
      - 132
-     - M4 (79), M6 (53)
-     - y 46.860 to 92.844
+     - M4 (77), M6 (55)
+     - y 41.964 to 89.872
    * - east
      - ``ac_*`` (coder link)
      - 260
-     - M4 (167), M6 (93)
-     - y 12.944 to 92.940
+     - M4 (153), M6 (107)
+     - y 28.812 to 92.304
    * - north, west end
      - ``s_axi_*``, ``tap_*``, ``scan_*``
      - 146
-     - M5 (89), M7 (57)
+     - M5 (82), M7 (64)
      - x 2.028 to 75.152
    * - north, middle
      - ``clk`` (M7), ``rst_n`` (M5)
@@ -60,7 +59,9 @@ Pins sit on the routing tracks (M4 and M5 every 0.048 um, M6 and M7 every
 2 um of a corner. The north-west group fills the first 15% of the width
 and ``clk`` and ``rst_n`` lie within 10 um of the middle of the north edge,
 where the core clock trunk starts. Signals of the block use M2 to M7 and the
-supply grid M1 to M9.
+supply grid M1 to M9. Against earlier builds the ``q_*`` and ``ac_*`` pins
+have moved along their edges and changed their layer split, while ``clk``,
+``rst_n`` and the north-west span are where they were.
 
 Power
 -----
@@ -69,14 +70,14 @@ The block has one supply pair, VDD and VSS. Inside, the rows are fed by M1
 and M2 rails, straps on M5, M6 and M7, and a mesh of 2 um straps on M8
 (horizontal) and M9 (vertical), 6 um apart for each net with VDD and VSS
 alternating every 3 um. The SRAMs' M4 supply stripes are crossed by M5
-straps. The block's supply pins are its M9 straps, 84 for each net, from
+straps. The block's supply pins are its M9 straps, 83 for each net, from
 y 2.151 to 101.529 um.
 
 The drop analysis assumes bumps on a 50 um grid centred on the die, VDD and
 VSS alternating in both directions, each with a 16 um pad that lands on two
 or three M9 straps of its own net. For this outline that is 10 x 2 bumps:
 
-.. list-table:: Assumed bump grid (``flow/pdn.tcl``, frozen outline)
+.. list-table:: Assumed bump grid (``flow/pdn.tcl``, fixed outline)
    :header-rows: 1
 
    * - row y (um)
@@ -93,19 +94,17 @@ The chip must put a bump (or a top-level strap of the same net that covers
 the pad's area) at each of these 20 sites and feed both nets there. The
 sign-off drop analysis takes the feed at every M9 strap under a pad, at the
 pad's centre line and 6 um either side, which gives 81 points a net. With
-fewer or moved bumps the drop figure below no longer holds.
+fewer or moved bumps the drop figures of the release record no longer hold.
 
 The block's share of the drop is 3% of the supply at 1.25 times the dense
 workload's power, judged as 2.4% at the workload's own power because static
 drop is linear in current (``signoff/towanda_lmc.limits.toml``). At the
-typical corner's 0.70 V that is 16.8 mV. The first full sign-off
-(``signoff_01``) passed the drop check at the workload's simulated power
-of 115.4 mW on its database, and the run record gives no drop figure. The
-estimate at placement was 1.24% on VDD and 1.76% on VSS at 164 mW
-(design plan, section "Power"). No sign-off drop report exists for the
-``views_01`` database. The SRAMs count at one access per cycle (6 mW per
-256x128, 3.5 mW per 256x64), which is an estimate from the macros' stated
-powers.
+typical corner's 0.70 V that is 16.8 mV. The SRAMs count at one access per
+cycle (6 mW per 256x128, 3.5 mW per 256x64), which is an estimate from the
+macros' stated powers.
+
+The drop on each rail of the release database, with the power it was
+taken at, is given in ``runs/release_1_0.rst``.
 
 Clocks
 ------
@@ -146,7 +145,7 @@ derates (``scripts/clock_latency.tcl``, ``make view-latency``). The mean is
 midway between early and late arrival over the rising-edge registers, and
 it is the point from which the port budgets count.
 
-.. list-table:: Insertion delay from the pin (``views_01``), ps
+.. list-table:: Insertion delay from the pin (``release_1_0``), ps
    :header-rows: 1
 
    * - clock
@@ -157,30 +156,31 @@ it is the point from which the port budgets count.
      - FF mean
      - FF range
    * - ``clk``
-     - 286.6
-     - 251.5 to 358.9
-     - 216.0
-     - 188.4 to 269.0
-     - 176.7
-     - 153.5 to 218.3
+     - 278.5
+     - 246.9 to 333.2
+     - 209.5
+     - 185.0 to 248.1
+     - 171.1
+     - 150.3 to 202.5
    * - ``s_axi_aclk``
-     - 294.7
-     - 258.4 to 322.9
-     - 204.3
-     - 177.6 to 224.0
-     - 152.1
-     - 131.1 to 167.0
+     - 282.1
+     - 254.3 to 319.3
+     - 194.7
+     - 176.7 to 217.7
+     - 144.5
+     - 131.8 to 160.0
    * - ``tap_tck``
-     - 55.8
-     - 50.3 to 61.4
-     - 40.5
-     - 36.7 to 44.6
-     - 32.3
-     - 29.3 to 35.5
+     - 57.2
+     - 51.5 to 63.0
+     - 41.5
+     - 37.3 to 45.6
+     - 33.0
+     - 29.7 to 36.2
 
-The latest ``clk`` sink at every corner is an SRAM clock pin. Note that the
-register tree is 8 ps later than the core tree at SS but 25 ps earlier at
-FF, because it was balanced at SS only.
+The latest ``clk`` sink at every corner is an SRAM clock pin, a level plane
+macro at SS and TT and the second output buffer macro at FF. Note that the
+register tree is 3.6 ps later than the core tree at SS but 14.8 ps earlier
+at TT and 26.6 ps earlier at FF, because it was balanced at SS only.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -261,7 +261,7 @@ Scan and TAP
 ------------
 
 The chip's test controller reaches the block through its TAP and 16 scan
-chains. The chains hold 1,041 to 1,042 flops each (``place_05``) and are
+chains. The chains hold 1,041 to 1,042 flops each (``release_1_0``) and are
 stitched in placement order, with a lockup latch wherever a chain passes
 between the two clocks or between branches of the trunk.
 
@@ -276,12 +276,13 @@ between the two clocks or between branches of the trunk.
 - BIST runs March C- on all nine macros from the BIST_START instruction and
   reports done and nine fail flags through BIST_STATUS.
 
-Hold from ``scan_in[1]`` and ``scan_in[2]`` to their first flops fails in
-both scan modes by 55 ps at SS (``signoff_01``). The worst hold of both scan
-modes on the ``views_01`` database is -51.1 ps at SS. The miss stands in
-``signoff/pending`` until the flow repairs hold under the scan constraints.
-Until then each ``scan_in`` must be held 55 ps beyond the 0 ps minimum
-input delay of the constraints.
+The flow repairs hold under the scan constraints as well as the
+functional ones, so every scan input is timed at the 0 ps minimum input
+delay of the constraints and needs no extra hold at the chip. The worst
+hold of both scan modes in ``release_1_0`` is +12.7 ps at FF with flow
+extraction, and the sign-off figures are in the release record. The
+55 ps miss from ``scan_in`` of the first sign-off (``signoff_01``) no
+longer applies.
 
 Keep-outs and the abstract
 --------------------------
@@ -299,29 +300,71 @@ Timing views
 ``make views`` writes every view from the final database, each Liberty view
 in a session with only its own corner's libraries loaded.
 
-.. list-table:: Hand-off views and their check in ``views_01``
+.. list-table:: Hand-off views and their check (``make check-views``) in ``release_1_0``
    :header-rows: 1
 
    * - view
      - covers
      - how it was checked
+     - result
    * - ``towanda_lmc_slow.lib``
      - SS, 0.63 V, 100 C, functional mode
-     - 31 of 36 port figures within 1.1 ps of OpenSTA on the flat netlist,
-       5 on three unbuffered ports up to 18.7 ps pessimistic
+     - 36 port figures against OpenSTA on the flat netlist, 5.0 ps allowed
+     - fails, 32 of 36 within 5.0 ps and 4 up to 10.4 ps pessimistic
    * - ``towanda_lmc_typical.lib``
      - TT, 0.70 V, 25 C, functional mode
-     - 34 of 36 within 4.0 ps, 2 up to 16.5 ps pessimistic
+     - as above
+     - passes, 36 of 36 within 4.1 ps
    * - ``towanda_lmc_fast.lib``
      - FF, 0.77 V, 0 C, functional mode
-     - 35 of 36 within 3.6 ps, 1 by 11.9 ps pessimistic
+     - as above
+     - passes, 36 of 36 within 3.2 ps
    * - ``towanda_lmc_<mode>.sdc``
      - ``func``, ``mbist``, ``scan_shift``, ``scan_capture``
-     - read back onto the final database with no unmatched object, and the
-       same clocks and worst slacks as the source constraints
+     - read back onto the final database, then clocks and worst slacks held
+       to the source constraints
+     - passes in all four modes, no unmatched object
    * - ``towanda_lmc.lef``
      - abstract
-     - size and all 542 pins equal the final DEF
+     - size and pins against the final DEF, and against each Liberty view
+     - passes, 542 pins equal the DEF and 540 signal pins equal each view
+
+Of the 36 figures at each corner, 31 agree within 1.0 ps. The other five
+are input figures, and the model is pessimistic on every one of them:
+
+.. list-table:: Port figures of the Liberty views that differ by more than 1 ps (model less flat netlist, ps)
+   :header-rows: 1
+
+   * - port
+     - figure
+     - SS
+     - TT
+     - FF
+   * - ``ac_ready``
+     - setup slack
+     - -10.35
+     - -2.21
+     - -2.59
+   * - ``s_axi_araddr[0]``
+     - hold slack
+     - -6.40
+     - -4.10
+     - -2.75
+   * - ``s_axi_awvalid``
+     - hold slack
+     - -5.78
+     - -3.79
+     - -2.44
+   * - ``tap_tdi``
+     - setup slack
+     - -5.34
+     - -3.53
+     - -2.60
+   * - ``s_axi_awvalid``
+     - setup slack
+     - -4.91
+     - -3.37
+     - -3.17
 
 The Liberty views are timing models of the functional mode. They must be
 used as follows:
@@ -337,15 +380,39 @@ used as follows:
   SDC's driving cell, so that the top's driver is not counted twice.
 
 The three Liberty views were made from one SPEF, which ``flow/finish.tcl``
-extracts once with the kit's single rule set, so the fast view does not
-have minimum wires nor the slow one maximum wires. All three use the SRAMs'
-typical-only Liberty, with the 10% derate of the SDC.
+extracts once. The kit has one set of extraction rules, so one SPEF serves
+every corner, and the fast view has no minimum wires nor the slow one
+maximum wires. All three use the SRAMs' typical-only Liberty, with the 10%
+derate of the SDC.
 
 The SDC views name internal pins and serve the block's own netlist. Their
-port delays refer to the clock pin of the output buffer's second SRAM
-(``u_out_buffer.u_bank1.u_macro/clk``), which the views session picked
-before the SPEF was read. At SS that pin is 7.6 ps later than the mean
-arrival that the source constraints use with the SPEF loaded.
+port delays refer to one register clock pin for each clock, which the views
+session picked before the SPEF was read:
+
+.. list-table:: Reference pins of the SDC views, SS with the SPEF loaded (ps)
+   :header-rows: 1
+
+   * - clock
+     - reference pin
+     - mid arrival at the pin
+     - mean arrival of the source constraints
+   * - ``clk``
+     - ``u_core_reset.u_stage1/CLK``
+     - 266.6
+     - 278.5
+   * - ``s_axi_aclk``
+     - ``u_regs.aw_addr[0]$_DFFE_PP_/CLK``
+     - 278.3
+     - 282.1
+   * - ``tap_tck``
+     - ``u_tap.g_status[0].u_sync.meta$_DFF_P_/CLK``
+     - 57.1
+     - 57.2
+
+The port budgets of the SDC views therefore count from 11.9 ps earlier for
+``clk`` and 3.8 ps earlier for ``s_axi_aclk`` than those of the source
+constraints. The view check cannot see this, because it reads the source
+constraints before the SPEF too.
 
 Known limits
 ------------
@@ -359,7 +426,20 @@ Known limits
 - Timing on SRAM paths, the power and the drop rest on the SRAMs'
   typical-only views with a 10% derate and on their stated powers, so they
   are estimates.
-- 38 ports reach logic with no buffer (``signoff_01``). The rebuild adds
-  port buffers, and until then the input capacitance and the model of those
-  ports can change.
-- The block is not signed off. The open items are in ``signoff/pending``.
+- ``make check-views`` fails on the slow Liberty view. Four input figures
+  differ from the flat netlist by more than the 5.0 ps allowed, up to
+  10.35 ps on the setup slack of ``ac_ready`` (table under "Timing views").
+  Every difference beyond 1 ps is pessimistic, so a top timed with the
+  slow view loses up to 10.4 ps on those ports but is not given slack that
+  the block lacks.
+- One SPEF serves every corner, because the kit has one set of extraction
+  rules. The fast view has no minimum wires and the slow view no maximum
+  wires.
+- The flow's own ``build/final/latency.rpt`` was written with SS and FF
+  loaded together and mixes them (``clk`` from 150.3 ps, the FF minimum, to
+  333.2 ps, the SS maximum). The insertion delays above come from
+  ``make view-latency``, one corner at a time.
+- The SDC views count their port budgets from pins picked without the SPEF,
+  11.9 ps earlier than the source constraints for ``clk`` at SS.
+- Sign-off of the release database was still running when these figures
+  were taken. Its result is recorded in ``runs/release_1_0.rst``.
