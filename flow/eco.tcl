@@ -24,13 +24,42 @@ set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "before the ECO: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
+# CLOCK PIN SLEW
+# Sign-off holds register clock pins to 60 ps at the typical corner. On the
+# routed leaves that was 0.69 of the slow corner's slew, so a leaf buffer
+# whose registers see more than 80 ps here takes the next size up.
+set leaf_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set leaf_slew_limit 80.0
+set slow_leaves {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set size [lsearch $leaf_sizes [[$inst getMaster] getName]]
+  if {$size < 0 || $size == [llength $leaf_sizes] - 1} {
+    continue
+  }
+  set output_net [[$inst findITerm Y] getNet]
+  if {$output_net eq "NULL"} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$output_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^S?DF} [[[$iterm getInst] getMaster] getName]]} {
+      set pin [get_pins [[$iterm getInst] getName]/CLK]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {$worst > $leaf_slew_limit} {
+    lappend slow_leaves [list $inst [lindex $leaf_sizes [expr {$size + 1}]] $worst]
+  }
+}
+puts "before the ECO: [llength $slow_leaves] leaf buffers over $leaf_slew_limit ps of clock pin slew"
+
 # REPAIR
 # Only a round with misses changes the database. Extraction drops the
 # router's patches from the session, so a clean database is copied as it
 # stands, and a repaired one goes through the detailed router again. Cells that stand are locked
 # around the legalizer, so that only new and resized cells move, and the
 # nets whose pins changed lose their wires and are routed again.
-if {$setup_before < 0 || $hold_before < 0} {
+if {$setup_before < 0 || $hold_before < 0 || [llength $slow_leaves] > 0} {
   remove_fillers
   global_route -start_incremental
   set locked {}
@@ -38,6 +67,12 @@ if {$setup_before < 0 || $hold_before < 0} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       lappend locked $inst
     }
+  }
+  foreach leaf $slow_leaves {
+    lassign $leaf inst size worst
+    puts [format "%s %s -> %s, %.1f ps" [$inst getName] [[$inst getMaster] getName] $size $worst]
+    replace_cell [$inst getName] $size
+    set locked [lsearch -all -inline -not -exact $locked $inst]
   }
   repair_design
   if {$setup_before < 0} {
