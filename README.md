@@ -7,50 +7,98 @@ sends the symbols with their contexts to the arithmetic coder, sixteen
 16-bit entries a beat. It is one flat ASAP7 block with nine SRAM macros at
 a 1.0 GHz core clock, with full scan, March C- BIST and an IEEE 1149.1 TAP.
 
-![Placement of the block](runs/layout.png)
+![Floorplan of the released database](runs/floorplan.png)
+
+The picture is the final database of `release_1_0`, 501.2 x 103.7 um, with
+each unit's cells in one colour: ingest green, level plane yellow (with its
+six macros), reverse pass cyan, forward pass magenta, packer red, output
+buffer and line buffer dark green (with their three macros), registers,
+TAP, BIST and resets purple, and the clock trunk blue along the north
+edge. `runs/layout.png` shows the routing.
 
 The specification is in `doc/plan.rst` (function, units, pipelines,
 clocking, test, floorplan), `doc/interface.rst` (ports, formats, registers,
 TAP) and `doc/design_review.rst` (faults found in the plan and the runs that
-cover them).
+cover them). `doc/integration.rst` is the note for chip integration and
+`doc/test_protocol.rst` the test protocol.
 
 ## Status
 
-The RTL is frozen (see the plan's "RTL freeze"): six reverse lanes, 76,481
-cells at synthesis, on a 501.2 x 103.7 um die. The whole flow runs from RTL
-to GDS and hand-off views with `make`, and the first full sign-off run
-(`signoff_01`) has been made on that database in all four modes.
-Figures below name the run that made them: `bench` is the sign-off
-command's bench check on the RTL, `signoff_01` the full sign-off run,
-`place_05` the placement that CI rebuilds, and `synth_01` the trial
-synthesis. Our own checks ran after `signoff_01` on its database.
+The RTL is frozen (see the plan's "RTL freeze"), with the post-freeze
+fixes of `synth_02` (reads past array ends, x sources). Version 1.0 is tag
+`v1.0`, commit `47ca17f`, and its release run `release_1_0` built the whole
+block from a clean checkout and ran the sign-off command in all four modes:
+**SIGNOFF FAIL, 27 checks passed, one failed (clocks). The block is not
+signed off.** The miss and one failing own check stand in `signoff/pending`
+with their figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, every mode, SS 0.63 V 100 C, 5% OCV | >= 0 ps | +171 ps func and mbist, shift and capture met | signoff_01 |
-| hold, SS and FF | >= 0 ps | +13 ps func and mbist (FF); -55 ps on 2 scan_in paths in the scan modes | signoff_01 |
-| port registers against the mean clock arrival | 30 ps | met (clocks check) | signoff_01 |
-| slew, capacitance, fanout | Liberty and SDC | met; 38 ports have no buffer | signoff_01 |
-| SLVT share | <= 35% | 2.7% of the final netlist | signoff_01 (own check) |
-| utilization at RTL freeze | 50% | 50.6% | place_05 |
-| static IR drop at the workload's power | <= 2.4% | passes | signoff_01 |
-| scan chain lengths | within 1% | 1,041 to 1,042 flops (0.1%) | place_05 |
-| sustained dense-level rate | >= 3.2 positions a cycle | 3.723 | bench |
-| read-to-buffer latency | <= 8 cycles | 8 | bench |
-| BIST on all nine macros, final netlist | within 20,000 cycles | all nine pass, done within 2,940 cycles | signoff_01 (own check) |
-| cells | <= 100,000 | 76,481 (synthesis) | synth_01 |
-| mutants caught | 85% / 70% | 27 of 30, 17 of 20 | CI mutant run |
-| coverage | 90% lines and branches | 98.4% / 95.7% | signoff_01 |
+| setup, every mode, SS/TT/FF, 5% OCV | >= 0 ps | +88.5 ps (func and mbist, SS) | release_1_0, 47ca17f |
+| hold, every mode | >= 0 ps | +13.3 ps (FF); scan modes +31.3 ps SS, +13.3 ps FF | release_1_0, 47ca17f |
+| clock-pin slew at TT | <= 60 ps | **63.2 ps on 47 of 16,739 pins (miss)** | release_1_0, 47ca17f |
+| port registers against the mean clock arrival | 50 ps (`clk`), 100 ps (`s_axi_aclk`) | 11.9 ps, 11.6 ps (SS) | release_1_0, 47ca17f |
+| slew, capacitance, a buffer at every port | Liberty and SDC | 25 of 25 items, no unbuffered port | release_1_0, 47ca17f |
+| port budgets: quantizer, coder, AXI4-Lite, TAP | 450 ps, 400 ps, 1.0 ns, 8.0 ns | met with +134 ps or more of setup (flow extraction) | release_1_0 (`runs/place_06.rst`) |
+| static IR drop at the workload's power | <= 2.4% | VDD 0.76% (5.31 mV), VSS 0.89% (6.26 mV) | release_1_0, 47ca17f |
+| power, workload, TT | estimate | 115.5 mW | release_1_0, 47ca17f |
+| die area | <= 51,962 um2 | 51,962 um2 (501.174 x 103.680 um) | release_1_0, 47ca17f |
+| utilization against the freeze | 50% | 51.2% (standard cells 26.6% of the core) | release_1_0 (own check) |
+| SLVT share | <= 35% | 4.1% of the final netlist | release_1_0 (own check) |
+| scan chain lengths | within 1% | 1,041 to 1,042 flops, 3 lockup latches | release_1_0 (own check) |
+| scan shift through every chain | every chain | all 16 shift | release_1_0 (own check) |
+| BIST on the final netlist | all nine macros | all pass; each planted fault sets only its own flag | release_1_0 (own check) |
+| no control output unknown after reset | four-state | passes, RTL and netlist | release_1_0 (own check) |
+| sustained dense-level rate | >= 3.2 positions a cycle | 3.723 | release_1_0 (bench), 47ca17f |
+| read-to-buffer latency | <= 8 cycles | 8 | release_1_0 (bench), 47ca17f |
+| cells | <= 100,000 | 76,513 (synthesis) | release_1_0, 47ca17f |
+| coverage | 90% lines and branches | 98.17% / 96.00% | release_1_0, 47ca17f |
+| mutants caught | 85% / 70% | 28 of 30, 19 of 20 | release_1_0, 47ca17f |
 
-The block is not signed off. The misses of `signoff_01` stand in
-`signoff/pending` with their figures: hold from `scan_in` to the first flop
-of two chains in the scan modes (the flow repairs hold under the functional
-constraints only), and 38 ports that reach logic without a port buffer.
-The first run also found a repair buffer left idle by the second stitching
-pass, which the flow now removes. Setup, functional hold, the clock checks,
-equivalence, crossings, gate-level simulation, power, drop, LVS, placement
-and the grid pass. Timing on macro paths and the power and drop figures rest
-on the SRAMs' typical-only views and stated powers, so they are estimates.
+`release_1_0` is `make signoff` from a clean checkout of commit `47ca17f`
+with an empty build folder; its record is `runs/release_1_0.rst`. `bench`
+figures are the sign-off command's bench check in that run. The flow's own
+extraction gave setup +81.8 ps (func, SS) and hold +12.7 ps (FF) in every
+mode on the same database.
+
+### Closed since the first full sign-off
+
+- Hold in the scan modes: from the clock tree on, every stage repairs
+  across all four modes at both corners (`runs/cts_03.rst`); scan-mode hold
+  went from -55 ps to +13.3 ps.
+- Port buffers: every switching port has a buffer, and the port budgets
+  hold with them (`runs/place_06.rst`).
+- The idle repair buffer: structure passes (7 of 7).
+- Global-route overflow: the flow stops on any overflow; closing the strips
+  under the macros, turning output bank 1 to face its readers and holding
+  open pin faces to half density removed the cause (`runs/route_04.rst`).
+- RTL reads past array ends and x sources: synthesis is free of them and
+  equivalence runs with x in the RTL as a real value (`runs/synth_02.rst`).
+- Assertions wait for a completed reset, and the random-start check passes.
+- Lockup latches: taps within one half show no more shift skew than one
+  tap's tree, so latches stay at the halves (`runs/scan_skew_01.rst`).
+- Two of the six surviving mutants are caught by the new `thirds` run
+  (`runs/mutants_02.rst`).
+
+### Open
+
+- **Clock-pin slew at TT** (sign-off clocks check): 63.2 ps on 47 pins in
+  `release_1_0`. The ECO stage now upsizes the leaf buffers concerned
+  (commit `1689f6d`). The clocks check on the rebuilt database is pending.
+- **View check** (our own `check-views`): the slow Liberty view differs from
+  the flat netlist by up to 10.35 ps on four ports (`ac_ready` setup,
+  `s_axi_awvalid` and `s_axi_araddr[0]` hold, `tap_tdi` setup), all on the
+  pessimistic side; the fast and typical views are within 5 ps. The cause
+  has not been traced.
+- Three mutants survive (output-buffer address bit 0, the packer's
+  `rows_stored` reset value, the forward pass's `dc_context` case); the
+  reasons why no port-level run reaches them are in `runs/mutants_02.rst`.
+  No run makes the forward pass finish a third after the reverse pass.
+- The small-block rate is 0.525 positions a cycle on 4x4 blocks, and the
+  latency sits at its bound of 8.
+- SRAM paths, power and drop rest on the SRAMs' typical-only views and
+  stated powers. One SPEF serves every corner. No decoder cross-check of the
+  entries and no pattern generation were run.
 
 ## Layout of the repository
 
@@ -73,8 +121,8 @@ The project needs the installed sign-off command `signoff` (version 1.6d),
 which is the project's sign-off: only its `SIGNOFF PASS` counts as signed
 off. Synthesis, layout, simulation and equivalence run through the tools
 listed with their versions in `tools/README.rst`, and `make tools-check`
-compares the installed versions. OpenROAD, KLayout, Verilator and Icarus
-Verilog are used as installed on the machine.
+compares the installed versions. OpenROAD, OpenSTA, KLayout, Verilator and
+Icarus Verilog are used as installed on the machine.
 
 ## Commands
 
@@ -84,14 +132,15 @@ Verilog are used as installed on the machine.
 | `make bench` | every run of the top-level testbench in Verilator |
 | `make synth` | synthesis at the slow corner into `build/synth` |
 | `make place` | floorplan, scan swap, pins, power grid, placement and chain stitching |
-| `make final gds views` | clock tree, routing, ECO, final database, GDS and hand-off views |
-| `make signoff` | the whole sign-off run and our own checks on the final database |
+| `make final gds` | clock tree, routing, ECO, final database and GDS |
+| `make views` | the hand-off views: GDS, LEF abstract, Liberty at SS, FF and TT, final netlist, SPEF, SDC for each mode and the chain order |
+| `make signoff` | the whole build, the sign-off run and our own checks on the final database |
 | `make check-all` | our own checks alone |
+| `make check-faults` | each own check against its planted fault |
 
 `make ci` runs the sign-off command's lock, design, bench and coverage
 checks and the mutants, synthesis, the flow through placement, the
 equivalence of the synthesized netlist with the RTL and of the placed
 netlist with the synthesized one, the early sign-off on the placed DEF, and
-the floorplan check with its planted faults. A clean-clone run took 24
-minutes with a full sign-off running beside it on the same machine. `build/` should be a link to a
-folder outside the checkout, and everything in it is rebuilt by make.
+the floorplan check with its planted faults. `build/` should be a link
+to a folder outside the checkout, and everything in it is rebuilt by make.
