@@ -48,12 +48,12 @@ with their figures.
 | scan chain lengths | within 1% | 1,041 to 1,042 flops, 3 lockup latches | release_1_0 (own check) |
 | scan shift through every chain | every chain | all 16 shift | release_1_0 (own check) |
 | BIST on the final netlist | all nine macros | all pass; each planted fault sets only its own flag | release_1_0 (own check) |
-| no control output unknown after reset | four-state | passes, RTL and netlist | release_1_0 (own check) |
+| no control output unknown after reset | four-state | passes, RTL and synthesized netlist | release_1_0 (own check) |
 | sustained dense-level rate | >= 3.2 positions a cycle | 3.723 | release_1_0 (bench), 47ca17f |
 | read-to-buffer latency | <= 8 cycles | 8 | release_1_0 (bench), 47ca17f |
 | cells | <= 100,000 | 76,513 (synthesis) | release_1_0, 47ca17f |
 | coverage | 90% lines and branches | 98.17% / 96.00% | release_1_0, 47ca17f |
-| mutants caught | 85% / 70% | 28 of 30, 19 of 20 | release_1_0, 47ca17f |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | release_1_0, 47ca17f |
 
 `release_1_0` is `make signoff` from a clean checkout of commit `47ca17f`
 with an empty build folder; its record is `runs/release_1_0.rst`. `bench`
@@ -142,5 +142,7 @@ Icarus Verilog are used as installed on the machine.
 checks and the mutants, synthesis, the flow through placement, the
 equivalence of the synthesized netlist with the RTL and of the placed
 netlist with the synthesized one, the early sign-off on the placed DEF, and
-the floorplan check with its planted faults. `build/` should be a link
+the floorplan check with its planted faults. A clean-clone run of
+`.ci/run` on commit `1689f6d` passed in 25 minutes with a sign-off run
+beside it on the same machine. `build/` should be a link
 to a folder outside the checkout, and everything in it is rebuilt by make.
