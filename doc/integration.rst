@@ -103,8 +103,12 @@ typical corner's 0.70 V that is 16.8 mV. The SRAMs count at one access per
 cycle (6 mW per 256x128, 3.5 mW per 256x64), which is an estimate from the
 macros' stated powers.
 
-The drop on each rail of the release database, with the power it was
-taken at, is given in ``runs/release_1_0.rst``.
+On the release database the sign-off command found a worst static drop
+of 5.31 mV (0.76%) on VDD, at the level plane's third 1 odd macro, and
+6.26 mV (0.89%) on VSS, at the line buffer, with 115.5 mW from the
+workload's simulated activity at the typical corner (``release_1_0``).
+The block thus takes under a third of its 2.4% share; the top's own drop
+from the bumps to the block comes on top.
 
 Clocks
 ------
@@ -441,5 +445,9 @@ Known limits
   ``make view-latency``, one corner at a time.
 - The SDC views count their port budgets from pins picked without the SPEF,
   11.9 ps earlier than the source constraints for ``clk`` at SS.
-- Sign-off of the release database was still running when these figures
-  were taken. Its result is recorded in ``runs/release_1_0.rst``.
+- The block is not signed off. On the release database the sign-off
+  command failed the clock-pin slew at the typical corner (63.2 ps on 47
+  of 16,739 pins, limit 60), and every other check passed
+  (``release_1_0``). The flow's ECO stage now upsizes the leaf buffers
+  concerned. The slow Liberty view also misses our own view check by up
+  to 10.35 ps, on the safe side. Both stand in ``signoff/pending``.
