@@ -505,5 +505,14 @@ area is a core of 496.9 x 99.4 um inside a die of 501.2 x 103.7 um, 5:1,
 with the quantizer link on the west edge, the coder link on the east edge,
 and the register, TAP and scan ports on the north edge at its west end.
 From here on an RTL change needs a reason from a report, a review finding
-or a failing test, and the outline changes only with the area it is
-derived from.
+or a failing test, and the outline stays as fixed.
+
+Changes after the freeze, each with its report (``runs/synth_02.rst``):
+
+- Reads that could pass the end of an array (synthesis warnings SV-276 in
+  ingest, level plane, reverse and forward pass, and two more that
+  equivalence named) read a defined value for every index.
+- Registers loaded in exclusive branches are loaded under one enable, so
+  that equivalence finds no x in the RTL and treats none as a don't-care.
+- The RTL assertions wait for a completed reset, so a simulation from random
+  register state does not fail them before reset has acted.
