@@ -84,7 +84,11 @@ mode on the same database.
 
 - **Clock-pin slew at TT** (sign-off clocks check): 63.2 ps on 47 pins in
   `release_1_0`. The ECO stage now upsizes the leaf buffers concerned
-  (commit `1689f6d`). The clocks check on the rebuilt database is pending.
+  (commit `1689f6d`); on the release database it resized six leaves, and
+  the clocks, slack, electrical, structure, routing, placement and equiv
+  checks then passed, with a worst clock-pin slew of 53.0 ps
+  (`runs/eco_01.rst`). A full sign-off run on that database has not been
+  made.
 - **View check** (our own `check-views`): the slow Liberty view differs from
   the flat netlist by up to 10.35 ps on four ports (`ac_ready` setup,
   `s_axi_awvalid` and `s_axi_araddr[0]` hold, `tap_tdi` setup), all on the
