@@ -32,6 +32,8 @@ banks, where the leaves' wires are longest. The slew at the slow corner is
 about 1.45 times that at the typical one (93.2 against 64.0 ps on the
 worst pin in our own timing of the same database), so the tree stage's
 check, which looks at the slow corner only, had no limit that matched.
+The ECO stage now upsizes those leaves; on this database it resized six,
+and the clocks check then passed with 53.0 ps (``runs/eco_01.rst``).
 
 Figures
 -------
