@@ -92,9 +92,12 @@ proc sample_figures {} {
 }
 
 # FLAT NETLIST
-# OpenSTA with the final netlist, the corner's kit libraries and the SPEF,
-# under the functional SDC without its port delays and driving cell, as the
-# view was written.
+# The final netlist with the corner's kit libraries and the SPEF, under the
+# functional SDC without its port delays and driving cell, as the view was
+# written. It is timed by the router's timer, which writes the views and is
+# the one sign-off uses: it adds a delay where several inputs of a gate switch
+# together, which a timer without that step leaves out (up to 10 ps on one
+# slow-corner port path).
 if {$step eq "flat"} {
   foreach lib [corner_libs $corner] {
     read_liberty $lib
