@@ -5,6 +5,8 @@ SIM = poppy
 EQUIV = eqcheck
 
 SYNTH_SCRIPT = tools/synth.tcl
+# Timer settings of the router's own, read where the Liberty views are written.
+VIEW_TIMING_HOOK = tools/view_timing.tcl
 EQUIV_SCRIPT = tools/equiv.sh
 
 # VERSIONS
