@@ -35,11 +35,11 @@ define run_view
 	@mkdir -p $(VIEWS_DIR)
 	@rm -f $@
 	@echo "stage views, $(1)"
-	@$(FLOW_ENV) SDC=$(abspath $(2)) MODE=$(3) CORNER=$(4) $(PNR_RUN) flow/views.tcl < /dev/null > $(VIEWS_DIR)/views_$(1).log 2>&1 \
+	@$(FLOW_ENV) SDC=$(abspath $(2)) MODE=$(3) CORNER=$(4) VIEW_TIMING_HOOK=$(abspath $(VIEW_TIMING_HOOK)) $(PNR_RUN) flow/views.tcl < /dev/null > $(VIEWS_DIR)/views_$(1).log 2>&1 \
 	  && test -s $@ || { tail -40 $(VIEWS_DIR)/views_$(1).log; rm -f $@; exit 1; }
 endef
 
-$(VIEWS_DIR)/towanda_lmc_%.lib: flow/views.tcl $(FINAL_DIR)/towanda_lmc.odb $(FINAL_DIR)/towanda_lmc.spef
+$(VIEWS_DIR)/towanda_lmc_%.lib: flow/views.tcl $(VIEW_TIMING_HOOK) $(FINAL_DIR)/towanda_lmc.odb $(FINAL_DIR)/towanda_lmc.spef
 	$(call run_view,$*,$(FUNC_SDC),func,$*)
 
 $(VIEWS_DIR)/towanda_lmc_%.sdc: flow/views.tcl $(FINAL_DIR)/towanda_lmc.odb constraints/%.sdc

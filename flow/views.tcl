@@ -33,6 +33,9 @@ read_sdc $::env(SDC)
 rename set_driving_cell {}
 rename set_driving_cell_unused set_driving_cell
 read_spef $build_dir/final/$design.spef
+# The timer's settings for the views, which are the router's own, come from
+# a file that the Makefile names. Without it no view is written.
+source $::env(VIEW_TIMING_HOOK)
 write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
 
 # ABSTRACT

@@ -92,12 +92,10 @@ proc sample_figures {} {
 }
 
 # FLAT NETLIST
-# The final netlist with the corner's kit libraries and the SPEF, under the
-# functional SDC without its port delays and driving cell, as the view was
-# written. It is timed by the router's timer, which writes the views and is
-# the one sign-off uses: it adds a delay where several inputs of a gate switch
-# together, which a timer without that step leaves out (up to 10 ps on one
-# slow-corner port path).
+# OpenSTA with the final netlist, the corner's kit libraries and the SPEF,
+# under the functional SDC without its port delays and driving cell, as the
+# view was written. Like sign-off's timer, it times each input of a gate on
+# its own, also where one signal drives several of them.
 if {$step eq "flat"} {
   foreach lib [corner_libs $corner] {
     read_liberty $lib

@@ -183,22 +183,22 @@ check-faults:
 
 # HAND-OFF VIEWS
 # Each Liberty view is timed on a top of its own, with the abstract, and held
-# to the final netlist with its corner's libraries and the SPEF, timed by the
-# router's timer, the one that writes the views and that sign-off uses. Each
+# to OpenSTA on the final netlist, its corner's libraries and the SPEF. Each
 # SDC view is held to its source constraints on the final database.
 VIEW_CHECK_DIR ?= $(CHECK_DIR)/views
 VIEW_CHECK_ENV = FINAL_DIR=$(abspath $(FINAL_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) OUT_DIR=$(abspath $(VIEW_CHECK_DIR))
+STA_RUN = sta -no_init -no_splash -exit
 
 .PHONY: check-views check-views-fails view-latency
 
-# The router can end with status 0 after an error, so a step
+# The router and OpenSTA can end with status 0 after an error, so a step
 # passes only on its own PASS line.
 check-views: views
 	@mkdir -p $(VIEW_CHECK_DIR)
 	@failed=""; \
 	for corner in $(VIEW_CORNERS); do \
 	  rm -f $(VIEW_CHECK_DIR)/flat_$$corner.txt; \
-	  STEP=flat CORNER=$$corner $(VIEW_CHECK_ENV) $(PNR) scripts/check_views.tcl < /dev/null > $(VIEW_CHECK_DIR)/flat_$$corner.log 2>&1; \
+	  STEP=flat CORNER=$$corner $(VIEW_CHECK_ENV) $(STA_RUN) scripts/check_views.tcl < /dev/null > $(VIEW_CHECK_DIR)/flat_$$corner.log 2>&1; \
 	  STEP=model CORNER=$$corner $(VIEW_CHECK_ENV) $(PNR) scripts/check_views.tcl < /dev/null > $(VIEW_CHECK_DIR)/model_$$corner.log 2>&1; \
 	  grep -E '^(PASS|FAIL)' $(VIEW_CHECK_DIR)/model_$$corner.log; \
 	  if grep -q '^FAIL' $(VIEW_CHECK_DIR)/model_$$corner.log || ! grep -q '^PASS .* port figures' $(VIEW_CHECK_DIR)/model_$$corner.log; then \
