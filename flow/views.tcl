@@ -18,7 +18,10 @@ read_db $build_dir/final/$design.odb
 set ::clock_tree_built 1
 
 # MODE CONSTRAINTS
+# The SPEF comes first, as sign-off reads it, because the port delays count
+# from the register whose clock arrives nearest the mean.
 if {$::env(MODE) ne "func" || $::env(CORNER) eq ""} {
+  read_spef $build_dir/final/$design.spef
   read_sdc $::env(SDC)
   write_sdc -map_hpins $views_dir/${design}_$::env(MODE).sdc
   exit

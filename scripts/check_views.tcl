@@ -340,12 +340,14 @@ if {$step eq "model"} {
 
 # SDC VIEWS
 # A mode's SDC view and its source constraints are each read onto the final
-# database with the slow libraries, ahead of the SPEF as the views are written.
+# database with the slow libraries after the SPEF, as sign-off reads them.
+# The port figures catch a port delay counted from another reference pin.
 if {$step eq "sdc"} {
   foreach lib [corner_libs slow] {
     read_liberty $lib
   }
   read_db $final_dir/towanda_lmc.odb
+  read_spef $final_dir/towanda_lmc.spef
   set ::clock_tree_built 1
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
@@ -363,13 +365,24 @@ if {$step eq "sdc"} {
     rename $query {}
     rename ${query}_unchecked $query
   }
-  read_spef $final_dir/towanda_lmc.spef
   set figures {}
   foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     dict set figures "clock $clock" [format %.1f [get_property [get_clocks $clock] period]]
   }
   dict set figures setup [format %.1f [sta::worst_slack -max]]
   dict set figures hold [format %.1f [sta::worst_slack -min]]
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    foreach {check delay} {setup max hold min} {
+      set figure [path_figure -from [all_inputs] -to [get_clocks $clock] -path_delay $delay -sort_by_slack]
+      if {$figure ne ""} {
+        dict set figures "inputs $clock $check" [format %.1f $figure]
+      }
+      set figure [path_figure -from [get_clocks $clock] -to [all_outputs] -path_delay $delay -sort_by_slack]
+      if {$figure ne ""} {
+        dict set figures "outputs $clock $check" [format %.1f $figure]
+      }
+    }
+  }
   set file [open $::env(FIGURES) w]
   dict for {key value} $figures {
     puts $file [list $key $value]
@@ -389,17 +402,20 @@ if {$step eq "sdc"} {
     if {$clocks ne [lsearch -all -inline [dict keys $reference] {clock *}]} {
       fail "clocks differ from the source constraints: [dict keys $figures] against [dict keys $reference]"
     }
+    if {[lsort [dict keys $figures]] ne [lsort [dict keys $reference]]} {
+      fail "figures differ from the source constraints: [lsort [dict keys $figures]] against [lsort [dict keys $reference]]"
+    }
     dict for {key value} $reference {
       if {![dict exists $figures $key]} {
         continue
       }
       set got [dict get $figures $key]
-      if {$key in {setup hold} ? abs($got - $value) > $tolerance : $got != $value} {
+      if {[string match "clock *" $key] ? $got != $value : abs($got - $value) > $tolerance} {
         fail "$key is $got with the view, $value with the source constraints"
       }
     }
     if {$failures == 0} {
-      pass "[file tail $::env(SDC)] gives the clocks and worst slacks of its source constraints"
+      pass "[file tail $::env(SDC)] gives the clocks, worst slacks and port figures of its source constraints"
     }
   }
   finish

@@ -221,7 +221,8 @@ check-views: views
 	echo "PASS every view"
 
 # The check must reject the slow Liberty view offered as the fast one, an
-# abstract with one pin moved, and a functional SDC view with a slower clock.
+# abstract with one pin moved, a functional SDC view with a slower clock and
+# one whose port delays have lost their reference pin.
 # The first needs the fast figures of the flat netlist from check-views.
 check-views-fails:
 	@mkdir -p $(VIEW_CHECK_DIR)/faults
@@ -246,6 +247,15 @@ check-views-fails:
 	  $(PNR) scripts/check_views.tcl < /dev/null > $(VIEW_CHECK_DIR)/faults/slow_clock.log 2>&1; \
 	  grep -m 1 '^FAIL clock clk' $(VIEW_CHECK_DIR)/faults/slow_clock.log \
 	  || { echo "view check passed a functional SDC view with clk at 1.1 ns"; exit 1; }
+	@sed -f tests/cases/sdc_no_reference.sed $(VIEWS_DIR)/towanda_lmc_func.sdc > $(VIEW_CHECK_DIR)/faults/no_reference.sdc
+	@if cmp -s $(VIEW_CHECK_DIR)/faults/no_reference.sdc $(VIEWS_DIR)/towanda_lmc_func.sdc; then \
+	  echo "fault sdc_no_reference changed nothing"; exit 1; \
+	fi
+	@STEP=sdc CORNER=slow SDC=$(abspath $(VIEW_CHECK_DIR))/faults/no_reference.sdc FIGURES=$(abspath $(VIEW_CHECK_DIR))/faults/no_reference.txt \
+	  REFERENCE=$(abspath $(VIEW_CHECK_DIR))/sdc_source_func.txt $(VIEW_CHECK_ENV) \
+	  $(PNR) scripts/check_views.tcl < /dev/null > $(VIEW_CHECK_DIR)/faults/no_reference.log 2>&1; \
+	  grep -m 1 '^FAIL inputs clk setup' $(VIEW_CHECK_DIR)/faults/no_reference.log \
+	  || { echo "view check passed a functional SDC view without reference pins"; exit 1; }
 
 # INSERTION DELAY
 view-latency: $(FINAL_DIR)/towanda_lmc.odb
