@@ -29,4 +29,5 @@ synth_02,synth,-110.1,-22698.9,,,,,f1142f3
 place_06,place,58.5,0.0,,,,,47ca17f
 release_1_0,signoff,88.5,0.0,13.3,0,0,13155,47ca17f
 eco_01,eco,88.5,0.0,13.7,0,0,13159,1689f6d
-views_02,views,,,,,,,21ce2f0
+views_02,views,,,,,,,ca3b337
+views_03,views,,,,,,,08d8c70
