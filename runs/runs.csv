@@ -31,3 +31,4 @@ release_1_0,signoff,88.5,0.0,13.3,0,0,13155,47ca17f
 eco_01,eco,88.5,0.0,13.7,0,0,13159,1689f6d
 views_02,views,,,,,,,ca3b337
 views_03,views,,,,,,,08d8c70
+decode_01,model,,,,,,,b7ab4dc
