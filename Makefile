@@ -15,6 +15,7 @@ SIGNOFF_RUN = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include model/model.mk
 
 .DEFAULT_GOAL := synth
 .PHONY: synth synth-lanes6 synth-lanes8 equiv equiv-place early bench ci ci-function ci-mutants signoff validate
@@ -86,7 +87,7 @@ ci-mutants:
 	  fi
 
 ci: ci-function ci-mutants
-	$(MAKE) synth place equiv-place early place-check place-check-fails
+	$(MAKE) decode-check decode-check-fails synth place equiv-place early place-check place-check-fails
 
 # POWER SOURCES
 # The bump sources follow the outline, so the committed copy is compared

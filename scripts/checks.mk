@@ -4,9 +4,9 @@ BIST_NETLIST ?= $(NETLIST)
 SLVT_DESIGN ?= $(firstword $(wildcard $(CHECK_DEF)) $(NETLIST))
 
 CHECKS := check-reset check-random-start check-bist-netlist bist-table check-slvt check-util check-chains \
-  check-scan-shift scan-skew check-views view-latency
+  check-scan-shift scan-skew check-views view-latency decode-check
 CHECK_FAULTS := check-reset-fails check-random-start-fails check-bist-fails bist-table-fails check-slvt-fails \
-  check-util-fails check-scan-shift-fails chains-view-fails check-views-fails
+  check-util-fails check-scan-shift-fails chains-view-fails check-views-fails decode-check-fails
 
 .PHONY: check-all check-faults check-bist-rtl check-scan-shift-bench check-random-start $(CHECKS) $(CHECK_FAULTS)
 
