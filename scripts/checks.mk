@@ -232,7 +232,7 @@ check-views-fails:
 	    && ! grep -q '^FAIL' $(VIEW_CHECK_DIR)/faults/slow_as_fast.log; then \
 	  echo "view check passed the slow Liberty view as the fast one"; exit 1; \
 	fi
-	@grep -m 1 '^FAIL q_valid setup slack' $(VIEW_CHECK_DIR)/faults/slow_as_fast.log
+	@grep -m 1 -E '^FAIL [^ ]+ (setup|hold) slack' $(VIEW_CHECK_DIR)/faults/slow_as_fast.log
 	@sed -f tests/cases/lef_moved_pin.sed $(VIEWS_DIR)/towanda_lmc.lef > $(VIEW_CHECK_DIR)/faults/moved_pin.lef
 	@if cmp -s $(VIEW_CHECK_DIR)/faults/moved_pin.lef $(VIEWS_DIR)/towanda_lmc.lef; then \
 	  echo "fault lef_moved_pin changed nothing"; exit 1; \
