@@ -8,10 +8,13 @@ what the chip needs to place, feed, clock, reset and time it. Ports and
 registers are in the interface note, and function, clocking and test in the
 design plan.
 
-Every figure below comes from the release database, run ``release_1_0``
-(``runs/release_1_0.rst``), with a buffer on every switching port. Its flow
-extraction gives setup WNS +81.8 ps at SS and hold WNS +12.7 ps at FF over
-all four modes, and the sign-off figures are in the release record.
+The block is signed off on the database of run ``signoff_02``
+(``runs/signoff_02.rst``), with a buffer on every switching port. Its flow
+extraction gives setup WNS +81.8 ps at SS and hold WNS +14.1 ps at FF over
+all four modes, and the sign-off figures are in its record. Figures marked
+``release_1_0`` come from the database of version 1.0, which differs from
+it only by six clock leaf buffers that the ECO stage upsized, so pins,
+chains, BIST and power are the same in both.
 
 Outline and pins
 ----------------
@@ -149,7 +152,7 @@ derates (``scripts/clock_latency.tcl``, ``make view-latency``). The mean is
 midway between early and late arrival over the rising-edge registers, and
 it is the point from which the port budgets count.
 
-.. list-table:: Insertion delay from the pin (``release_1_0``), ps
+.. list-table:: Insertion delay from the pin (``signoff_02``), ps
    :header-rows: 1
 
    * - clock
@@ -161,11 +164,11 @@ it is the point from which the port budgets count.
      - FF range
    * - ``clk``
      - 278.5
-     - 246.9 to 333.2
+     - 246.9 to 333.8
      - 209.5
-     - 185.0 to 248.1
+     - 184.9 to 249.6
      - 171.1
-     - 150.3 to 202.5
+     - 150.0 to 204.6
    * - ``s_axi_aclk``
      - 282.1
      - 254.3 to 319.3
@@ -283,8 +286,8 @@ between the two clocks or between branches of the trunk.
 The flow repairs hold under the scan constraints as well as the
 functional ones, so every scan input is timed at the 0 ps minimum input
 delay of the constraints and needs no extra hold at the chip. The worst
-hold of both scan modes in ``release_1_0`` is +12.7 ps at FF with flow
-extraction, and the sign-off figures are in the release record. The
+hold of both scan modes in ``signoff_02`` is +14.1 ps at FF with flow
+extraction and +13.7 ps at FF in sign-off (+32.1 ps at SS). The
 55 ps miss from ``scan_in`` of the first sign-off (``signoff_01``) no
 longer applies.
 
@@ -302,9 +305,14 @@ Timing views
 ------------
 
 ``make views`` writes every view from the final database, each Liberty view
-in a session with only its own corner's libraries loaded.
+in a session with only its own corner's libraries loaded. The Liberty
+views time each input of a gate on its own, as sign-off does
+(``runs/views_02.rst``). The SDC views are written with the SPEF loaded
+ahead of the constraints, as sign-off reads them, so that each port budget
+counts from a register near the mean clock arrival of the wired tree
+(``runs/views_03.rst``).
 
-.. list-table:: Hand-off views and their check (``make check-views``) in ``release_1_0``
+.. list-table:: Hand-off views and their check (``make check-views``) in ``signoff_02``
    :header-rows: 1
 
    * - view
@@ -314,61 +322,25 @@ in a session with only its own corner's libraries loaded.
    * - ``towanda_lmc_slow.lib``
      - SS, 0.63 V, 100 C, functional mode
      - 36 port figures against OpenSTA on the flat netlist, 5.0 ps allowed
-     - fails, 32 of 36 within 5.0 ps and 4 up to 10.4 ps pessimistic
+     - passes, 36 of 36 within 0.83 ps
    * - ``towanda_lmc_typical.lib``
      - TT, 0.70 V, 25 C, functional mode
      - as above
-     - passes, 36 of 36 within 4.1 ps
+     - passes, 36 of 36 within 0.47 ps
    * - ``towanda_lmc_fast.lib``
      - FF, 0.77 V, 0 C, functional mode
      - as above
-     - passes, 36 of 36 within 3.2 ps
+     - passes, 36 of 36 within 0.46 ps
    * - ``towanda_lmc_<mode>.sdc``
      - ``func``, ``mbist``, ``scan_shift``, ``scan_capture``
-     - read back onto the final database, then clocks and worst slacks held
-       to the source constraints
-     - passes in all four modes, no unmatched object
+     - read back onto the final database after the SPEF, then clock periods,
+       worst slacks and the worst setup and hold slack from the inputs and
+       to the outputs of each clock held to the source constraints
+     - passes in all four modes, every figure equal to the source's
    * - ``towanda_lmc.lef``
      - abstract
      - size and pins against the final DEF, and against each Liberty view
      - passes, 542 pins equal the DEF and 540 signal pins equal each view
-
-Of the 36 figures at each corner, 31 agree within 1.0 ps. The other five
-are input figures, and the model is pessimistic on every one of them:
-
-.. list-table:: Port figures of the Liberty views that differ by more than 1 ps (model less flat netlist, ps)
-   :header-rows: 1
-
-   * - port
-     - figure
-     - SS
-     - TT
-     - FF
-   * - ``ac_ready``
-     - setup slack
-     - -10.35
-     - -2.21
-     - -2.59
-   * - ``s_axi_araddr[0]``
-     - hold slack
-     - -6.40
-     - -4.10
-     - -2.75
-   * - ``s_axi_awvalid``
-     - hold slack
-     - -5.78
-     - -3.79
-     - -2.44
-   * - ``tap_tdi``
-     - setup slack
-     - -5.34
-     - -3.53
-     - -2.60
-   * - ``s_axi_awvalid``
-     - setup slack
-     - -4.91
-     - -3.37
-     - -3.17
 
 The Liberty views are timing models of the functional mode. They must be
 used as follows:
@@ -390,8 +362,7 @@ maximum wires. All three use the SRAMs' typical-only Liberty, with the 10%
 derate of the SDC.
 
 The SDC views name internal pins and serve the block's own netlist. Their
-port delays refer to one register clock pin for each clock, which the views
-session picked before the SPEF was read:
+port delays refer to one register clock pin for each clock:
 
 .. list-table:: Reference pins of the SDC views, SS with the SPEF loaded (ps)
    :header-rows: 1
@@ -401,22 +372,21 @@ session picked before the SPEF was read:
      - mid arrival at the pin
      - mean arrival of the source constraints
    * - ``clk``
-     - ``u_core_reset.u_stage1/CLK``
-     - 266.6
+     - ``u_rev_pass.q5_pos_valid[7]$_DFFE_PP_/CLK``
+     - 278.5
      - 278.5
    * - ``s_axi_aclk``
-     - ``u_regs.aw_addr[0]$_DFFE_PP_/CLK``
-     - 278.3
+     - ``u_regs.s_axi_rdata[19]$_DFFE_PP_/CLK``
+     - 278.8
      - 282.1
    * - ``tap_tck``
-     - ``u_tap.g_status[0].u_sync.meta$_DFF_P_/CLK``
-     - 57.1
+     - ``u_tap.dr_shift[18]$_DFFE_PN0P_/CLK``
+     - 57.2
      - 57.2
 
-The port budgets of the SDC views therefore count from 11.9 ps earlier for
-``clk`` and 3.8 ps earlier for ``s_axi_aclk`` than those of the source
-constraints. The view check cannot see this, because it reads the source
-constraints before the SPEF too.
+The source constraints rank the registers by their own arrival measure.
+By the midpoint of early and late arrival used in this table, the
+``s_axi_aclk`` pin lies 3.3 ps from the mean.
 
 Known limits
 ------------
@@ -430,24 +400,18 @@ Known limits
 - Timing on SRAM paths, the power and the drop rest on the SRAMs'
   typical-only views with a 10% derate and on their stated powers, so they
   are estimates.
-- ``make check-views`` fails on the slow Liberty view. Four input figures
-  differ from the flat netlist by more than the 5.0 ps allowed, up to
-  10.35 ps on the setup slack of ``ac_ready`` (table under "Timing views").
-  Every difference beyond 1 ps is pessimistic, so a top timed with the
-  slow view loses up to 10.4 ps on those ports but is not given slack that
-  the block lacks.
+- The Liberty views time the inputs of a gate one by one, as sign-off
+  does. A top timer that counts inputs carrying one signal as switching
+  together will find some input paths slower than the views give, by up to
+  10.35 ps at SS on ``ac_ready`` setup (``runs/views_02.rst``).
 - One SPEF serves every corner, because the kit has one set of extraction
   rules. The fast view has no minimum wires and the slow view no maximum
   wires.
 - The flow's own ``build/final/latency.rpt`` was written with SS and FF
-  loaded together and mixes them (``clk`` from 150.3 ps, the FF minimum, to
-  333.2 ps, the SS maximum). The insertion delays above come from
+  loaded together and mixes them (``clk`` from 150.0 ps, the FF minimum, to
+  333.8 ps, the SS maximum). The insertion delays above come from
   ``make view-latency``, one corner at a time.
-- The SDC views count their port budgets from pins picked without the SPEF,
-  11.9 ps earlier than the source constraints for ``clk`` at SS.
-- The block is not signed off. On the release database the sign-off
-  command failed the clock-pin slew at the typical corner (63.2 ps on 47
-  of 16,739 pins, limit 60), and every other check passed
-  (``release_1_0``). The flow's ECO stage now upsizes the leaf buffers
-  concerned. The slow Liberty view also misses our own view check by up
-  to 10.35 ps, on the safe side. Both stand in ``signoff/pending``.
+- The SDC views pick the register that each port budget counts from on our
+  own extraction, and sign-off picks on its own. On the ``signoff_02``
+  database the two picks for ``clk`` differ, and their late clock arrivals
+  at SS in our timing are 299.4 ps and 297.0 ps.

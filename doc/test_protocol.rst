@@ -7,7 +7,9 @@ selects scan mode and starts and reads BIST. Every flop is a scan flop
 except the TAP's own flops, the asynchronous pair of each reset
 synchronizer and the first stage of each two-flop synchronizer. The chain
 and BIST figures below come from the release database, run ``release_1_0``
-(``runs/release_1_0.rst``).
+(``runs/release_1_0.rst``). The signed-off database of ``signoff_02``
+differs from it only by six clock leaf buffers, and its chains and BIST
+results are the same.
 
 Test access port
 ----------------
@@ -145,11 +147,11 @@ shifting the chains and 0 capturing.
 
 The constraints allow inputs to change from 0 to 4 ns after the edge and
 outputs to take up to 6 ns. The flow repairs hold under both scan modes, so
-an input that changes right at the edge is timed. In ``release_1_0`` the
-worst hold of the two scan modes is +12.7 ps at FF with flow extraction
-(``build/final/timing.rpt``), and the sign-off figures are in the release
-record. We still keep input changes 1 ns clear of the edge, because a
-tester cannot place its edges to within 12.7 ps. Because
+an input that changes right at the edge is timed. In ``signoff_02`` the
+worst hold of the two scan modes is +14.1 ps at FF with flow extraction
+(``build/final/timing.rpt``) and +13.7 ps in sign-off. We still keep input
+changes 1 ns clear of the edge, because a tester cannot place its edges to
+within 14 ps. Because
 ``scan_en`` is held by case analysis in both modes and never timed, it is
 changed only while both clocks are low, at least one full period before
 the next rising edge.

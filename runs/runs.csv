@@ -32,3 +32,4 @@ eco_01,eco,88.5,0.0,13.7,0,0,13159,1689f6d
 views_02,views,,,,,,,ca3b337
 views_03,views,,,,,,,08d8c70
 decode_01,model,,,,,,,b7ab4dc
+signoff_02,signoff,88.5,0.0,13.7,0,0,13159,08d8c70

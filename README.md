@@ -9,7 +9,7 @@ a 1.0 GHz core clock, with full scan, March C- BIST and an IEEE 1149.1 TAP.
 
 ![Floorplan of the released database](runs/floorplan.png)
 
-The picture is the final database of `release_1_0`, 501.2 x 103.7 um, with
+The picture is the final database of `signoff_02`, 501.2 x 103.7 um, with
 each unit's cells in one colour: ingest green, level plane yellow (with its
 six macros), reverse pass cyan, forward pass magenta, packer red, output
 buffer and line buffer dark green (with their three macros), registers,
@@ -25,47 +25,49 @@ cover them). `doc/integration.rst` is the note for chip integration and
 ## Status
 
 The RTL is frozen (see the plan's "RTL freeze"), with the post-freeze
-fixes of `synth_02` (reads past array ends, x sources). Version 1.0 is tag
-`v1.0`, commit `47ca17f`, and its release run `release_1_0` built the whole
-block from a clean checkout and ran the sign-off command in all four modes:
-**SIGNOFF FAIL, 27 checks passed, one failed (clocks). The block is not
-signed off.** The miss and one failing own check stand in `signoff/pending`
-with their figures.
+fixes of `synth_02` (reads past array ends, x sources). The run
+`signoff_02` built the whole block from a clean checkout of commit
+`08d8c70` and ran the sign-off command in all four modes and then our own
+checks: **SIGNOFF PASS, 28 checks passed, and every own check passed. The
+block is signed off.** `signoff/pending` is empty. Version 1.0 (tag
+`v1.0`, `runs/release_1_0.rst`) failed the clock-pin slew at TT, which the
+ECO stage now closes.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, every mode, SS/TT/FF, 5% OCV | >= 0 ps | +88.5 ps (func and mbist, SS) | release_1_0, 47ca17f |
-| hold, every mode | >= 0 ps | +13.3 ps (FF); scan modes +31.3 ps SS, +13.3 ps FF | release_1_0, 47ca17f |
-| clock-pin slew at TT | <= 60 ps | **63.2 ps on 47 of 16,739 pins (miss)** | release_1_0, 47ca17f |
-| port registers against the mean clock arrival | 50 ps (`clk`), 100 ps (`s_axi_aclk`) | 11.9 ps, 11.6 ps (SS) | release_1_0, 47ca17f |
-| slew, capacitance, a buffer at every port | Liberty and SDC | 25 of 25 items, no unbuffered port | release_1_0, 47ca17f |
+| setup, every mode, SS/TT/FF, 5% OCV | >= 0 ps | +88.5 ps (func and mbist, SS) | signoff_02, 08d8c70 |
+| hold, every mode | >= 0 ps | +13.7 ps (FF); scan modes +32.1 ps SS, +13.7 ps FF | signoff_02, 08d8c70 |
+| clock-pin slew at TT | <= 60 ps | 52.96 ps, no pin over | signoff_02, 08d8c70 |
+| port registers against the mean clock arrival | 50 ps (`clk`), 100 ps (`s_axi_aclk`) | 11.9 ps, 11.6 ps (SS) | signoff_02, 08d8c70 |
+| slew, capacitance, a buffer at every port | Liberty and SDC | 25 of 25 items, no unbuffered port | signoff_02, 08d8c70 |
 | port budgets: quantizer, coder, AXI4-Lite, TAP | 450 ps, 400 ps, 1.0 ns, 8.0 ns | met with +134 ps or more of setup (flow extraction) | release_1_0 (`runs/place_06.rst`) |
-| static IR drop at the workload's power | <= 2.4% | VDD 0.76% (5.31 mV), VSS 0.89% (6.26 mV) | release_1_0, 47ca17f |
-| power, workload, TT | estimate | 115.5 mW | release_1_0, 47ca17f |
-| die area | <= 51,962 um2 | 51,962 um2 (501.174 x 103.680 um) | release_1_0, 47ca17f |
-| utilization against the freeze | 50% | 51.2% (standard cells 26.6% of the core) | release_1_0 (own check) |
-| SLVT share | <= 35% | 4.1% of the final netlist | release_1_0 (own check) |
-| scan chain lengths | within 1% | 1,041 to 1,042 flops, 3 lockup latches | release_1_0 (own check) |
-| scan shift through every chain | every chain | all 16 shift | release_1_0 (own check) |
-| BIST on the final netlist | all nine macros | all pass; each planted fault sets only its own flag | release_1_0 (own check) |
-| no control output unknown after reset | four-state | passes, RTL and synthesized netlist | release_1_0 (own check) |
-| sustained dense-level rate | >= 3.2 positions a cycle | 3.723 | release_1_0 (bench), 47ca17f |
-| read-to-buffer latency | <= 8 cycles | 8 | release_1_0 (bench), 47ca17f |
-| cells | <= 100,000 | 76,513 (synthesis) | release_1_0, 47ca17f |
-| coverage | 90% lines and branches | 98.17% / 96.00% | release_1_0, 47ca17f |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | release_1_0, 47ca17f |
+| static IR drop at the workload's power | <= 2.4% | VDD 0.76% (5.31 mV), VSS 0.89% (6.26 mV) | signoff_02, 08d8c70 |
+| power, workload, TT | estimate | 115.5 mW | signoff_02, 08d8c70 |
+| die area | <= 51,962 um2 | 51,962 um2 (501.174 x 103.680 um) | signoff_02, 08d8c70 |
+| utilization against the freeze | 50% | 51.3% (standard cells 26.7% of the core) | signoff_02 (own check) |
+| SLVT share | <= 35% | 4.1% of the final netlist | signoff_02 (own check) |
+| scan chain lengths | within 1% | 1,041 to 1,042 flops, 3 lockup latches | signoff_02 (own check) |
+| scan shift through every chain | every chain | all 16 shift | signoff_02 (own check) |
+| BIST on the final netlist | all nine macros | all pass; each planted fault sets only its own flag | signoff_02 (own check) |
+| no control output unknown after reset | four-state | passes, RTL and synthesized netlist | signoff_02 (own check) |
+| hand-off views against the final database | 5 ps | Liberty within 0.83 ps (SS), 0.46 (FF), 0.47 (TT); SDC views equal their sources | signoff_02 (own check) |
+| sustained dense-level rate | >= 3.2 positions a cycle | 3.723 | signoff_02 (bench), 08d8c70 |
+| read-to-buffer latency | <= 8 cycles | 8 | signoff_02 (bench), 08d8c70 |
+| cells | <= 100,000 | 76,513 (synthesis) | signoff_02, 08d8c70 |
+| coverage | 90% lines and branches | 98.17% / 96.00% | signoff_02, 08d8c70 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff_02, 08d8c70 |
 
-`release_1_0` is `make signoff` from a clean checkout of commit `47ca17f`
-with an empty build folder; its record is `runs/release_1_0.rst`. `bench`
-figures are the sign-off command's bench check in that run. The flow's own
-extraction gave setup +81.8 ps (func, SS) and hold +12.7 ps (FF) in every
-mode on the same database.
+`signoff_02` is `make signoff` from a clean checkout of commit `08d8c70`
+with an empty build folder, 170 minutes on this machine; its record is
+`runs/signoff_02.rst`. `bench` figures are the sign-off command's bench
+check in that run. The figures on SRAM paths, the power and the drop rest
+on the SRAMs' typical-only views and stated powers, so they are estimates.
 
 ### Closed since the first full sign-off
 
 - Hold in the scan modes: from the clock tree on, every stage repairs
   across all four modes at both corners (`runs/cts_03.rst`); scan-mode hold
-  went from -55 ps to +13.3 ps.
+  went from -55 ps to +13.7 ps.
 - Port buffers: every switching port has a buffer, and the port budgets
   hold with them (`runs/place_06.rst`).
 - The idle repair buffer: structure passes (7 of 7).
@@ -79,30 +81,32 @@ mode on the same database.
   tap's tree, so latches stay at the halves (`runs/scan_skew_01.rst`).
 - Two of the six surviving mutants are caught by the new `thirds` run
   (`runs/mutants_02.rst`).
+- Clock-pin slew at TT: the ECO stage upsizes the leaf buffers concerned,
+  63.2 ps to 52.96 ps (`runs/eco_01.rst`, `runs/signoff_02.rst`).
+- Hand-off views: the Liberty views time gates as sign-off does
+  (`runs/views_02.rst`), and the SDC views take their port references with
+  the wires loaded, where they were 13 ps optimistic on `clk` inputs
+  (`runs/views_03.rst`).
+- The entries are now also read back by a decoder-side check of our own,
+  which rebuilds every level and context of the nine cases
+  (`runs/decode_01.rst`).
 
 ### Open
 
-- **Clock-pin slew at TT** (sign-off clocks check): 63.2 ps on 47 pins in
-  `release_1_0`. The ECO stage now upsizes the leaf buffers concerned
-  (commit `1689f6d`); on the release database it resized six leaves, and
-  the clocks, slack, electrical, structure, routing, placement and equiv
-  checks then passed, with a worst clock-pin slew of 53.0 ps
-  (`runs/eco_01.rst`). A full sign-off run on that database has not been
-  made.
-- **View check** (our own `check-views`): the slow Liberty view differs from
-  the flat netlist by up to 10.35 ps on four ports (`ac_ready` setup,
-  `s_axi_awvalid` and `s_axi_araddr[0]` hold, `tap_tdi` setup), all on the
-  pessimistic side; the fast and typical views are within 5 ps. The cause
-  has not been traced.
 - Three mutants survive (output-buffer address bit 0, the packer's
   `rows_stored` reset value, the forward pass's `dc_context` case); the
   reasons why no port-level run reaches them are in `runs/mutants_02.rst`.
   No run makes the forward pass finish a third after the reverse pass.
 - The small-block rate is 0.525 positions a cycle on 4x4 blocks, and the
   latency sits at its bound of 8.
-- SRAM paths, power and drop rest on the SRAMs' typical-only views and
-  stated powers. One SPEF serves every corner. No decoder cross-check of the
-  entries and no pattern generation were run.
+- One SPEF serves every corner. No pattern generation was run.
+- The decoder-side check takes its scans and base-context offsets from the
+  plan, not from the AV1 tables, and expects no `transform_type` symbol,
+  which the plan leaves to the coder (`runs/decode_01.rst`).
+- The router's timer counts inputs of one gate that carry one signal as
+  switching together, and sign-off does not. A top timed that way finds
+  some port paths up to 10.35 ps slower at SS than the Liberty views give
+  (`runs/views_02.rst`).
 
 ## Layout of the repository
 
@@ -141,9 +145,11 @@ Icarus Verilog are used as installed on the machine.
 | `make signoff` | the whole build, the sign-off run and our own checks on the final database |
 | `make check-all` | our own checks alone |
 | `make check-faults` | each own check against its planted fault |
+| `make decode-check` | the decoder-side reading of every case's entries |
 
 `make ci` runs the sign-off command's lock, design, bench and coverage
-checks and the mutants, synthesis, the flow through placement, the
+checks and the mutants, the decoder-side check with its planted faults,
+synthesis, the flow through placement, the
 equivalence of the synthesized netlist with the RTL and of the placed
 netlist with the synthesized one, the early sign-off on the placed DEF, and
 the floorplan check with its planted faults. A clean-clone run of
