@@ -153,6 +153,5 @@ synthesis, the flow through placement, the
 equivalence of the synthesized netlist with the RTL and of the placed
 netlist with the synthesized one, the early sign-off on the placed DEF, and
 the floorplan check with its planted faults. A clean-clone run of
-`.ci/run` on commit `1689f6d` passed in 25 minutes with a sign-off run
-beside it on the same machine. `build/` should be a link
+`.ci/run` on commit `6d674e6` passed in 25 minutes. `build/` should be a link
 to a folder outside the checkout, and everything in it is rebuilt by make.
