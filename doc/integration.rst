@@ -407,10 +407,6 @@ Known limits
 - One SPEF serves every corner, because the kit has one set of extraction
   rules. The fast view has no minimum wires and the slow view no maximum
   wires.
-- The flow's own ``build/final/latency.rpt`` was written with SS and FF
-  loaded together and mixes them (``clk`` from 150.0 ps, the FF minimum, to
-  333.8 ps, the SS maximum). The insertion delays above come from
-  ``make view-latency``, one corner at a time.
 - The SDC views pick the register that each port budget counts from on our
   own extraction, and sign-off picks on its own. On the ``signoff_02``
   database the two picks for ``clk`` differ, and their late clock arrivals

@@ -328,8 +328,8 @@ estimate_parasitics -placement
 puts "after repair"
 report_modes
 report_design_area
-report_clock_latency -digits 1 > $build_dir/cts/latency.rpt
-report_clock_skew -digits 1 > $build_dir/cts/skew.rpt
+# No insertion-delay or skew report here: with both corners loaded they
+# would mix them (see scripts/clock_latency.tcl for one corner at a time).
 report_checks -path_delay max -digits 1 -fields {slew cap fanout} > $build_dir/cts/setup.rpt
 report_checks -path_delay min -digits 1 -fields {slew cap fanout} > $build_dir/cts/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/cts/electrical.rpt

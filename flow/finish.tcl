@@ -89,8 +89,9 @@ foreach {interface budget patterns} {
     [port_slack -to $outputs max func_slow] [port_slack -to $outputs min func_fast]]
 }
 close $report
-report_clock_latency -digits 1 > $final_dir/latency.rpt
-report_clock_skew -digits 1 > $final_dir/skew.rpt
+# Insertion delay and skew are reported one corner at a time by
+# scripts/clock_latency.tcl (make view-latency); with both corners loaded
+# here the reports would mix them and not say which corner a figure is from.
 report_checks -path_delay max -digits 1 -fields {slew cap fanout} > $final_dir/setup.rpt
 report_checks -path_delay min -digits 1 -fields {slew cap fanout} > $final_dir/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $final_dir/electrical.rpt

@@ -29,9 +29,10 @@ fixes of `synth_02` (reads past array ends, x sources). The run
 `signoff_02` built the whole block from a clean checkout of commit
 `08d8c70` and ran the sign-off command in all four modes and then our own
 checks: **SIGNOFF PASS, 28 checks passed, and every own check passed. The
-block is signed off.** `signoff/pending` is empty. Version 1.0 (tag
-`v1.0`, `runs/release_1_0.rst`) failed the clock-pin slew at TT, which the
-ECO stage now closes.
+block is signed off.** `signoff/pending` is empty. Release 1.0 is commit
+`47ca17f` (`runs/release_1_0.rst`); it failed the clock-pin slew at TT,
+which the ECO stage now closes. A tag may not travel with every copy of the
+repository, so each release is named here by its commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
