@@ -479,6 +479,109 @@ The taps are balanced to within 10 ps, and the SRAM clock pins hang on the
 register tree. ``s_axi_aclk`` is a small tree in the north-west corner,
 delayed to the core tree's latency there.
 
+Spare cells
+~~~~~~~~~~~
+
+A logic fix after tape-out is made in metal alone with spare gates that
+stand in the layout from the start. How far such a fix may reach sets the
+spare grid. A fix takes the net from the fix point to a cluster, driven by
+the design's own gate (at worst an x1 gate, the weakest drive the flow
+allows), and the spare's output back, driven by the spare (x2). Each leg is
+as long as the Manhattan distance D from the fix point to the cluster.
+Against the worst setup slack of the signed-off layout (+88.5 ps at SS,
+``signoff_02``) a fix may spend 50 ps on wire, which leaves the spare
+gate's own delay (about 15 to 20 ps at SS) and some margin. With the kit's
+signal wire (32.3 ohm and 0.173 fF per um) and the slow corner's load
+slopes (5.38 ps/fF for NAND2x1, 2.73 ps/fF for NAND2x2 at 40 ps input slew)
+the added delay is 1.41 D + 0.0056 D\ :sup:`2` ps, and the reach is
+D = 31.6 um. Every point of the core lies within D of a grid point when
+half the pitch across plus half the pitch along is at most D. Of the grids
+that meet this, three rows across needs the fewest clusters:
+
+.. list-table:: Spare grid (``scripts/spare_reach.py``, ``make spare-plan``)
+   :header-rows: 1
+
+   * - rows across
+     - pitch along x across (um)
+     - clusters
+   * - 2
+     - 13.43 x 49.68
+     - 74
+   * - 3
+     - 29.23 x 33.12
+     - 51
+   * - 4
+     - 38.22 x 24.84
+     - 52
+   * - 5
+     - 41.40 x 19.87
+     - 60
+
+So 17 x 3 grid points, 51 clusters of 15 cells, 765 spare cells, 1.0% of
+the 76,513 cells of synthesis. A cluster holds what a metal fix usually
+needs, at the drives that the flow allows and none that the dont-use list
+bars, in two rows of about 3.5 um so that it fits the 6 um between the
+output banks:
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - cells
+     - count
+     - inputs tied to
+   * - TIELOx1
+     - 1
+     - (drives the first row's inputs and the flop's D)
+   * - INVx2, BUFx2
+     - 2 each
+     - TIELO
+   * - NAND2x2, NOR2x2
+     - 2 each
+     - TIELO
+   * - AOI22x1, OAI22x1
+     - 1 each
+     - TIEHI
+   * - XOR2x2, XNOR2x2
+     - 1 each
+     - TIEHI
+   * - DFFHQNx1, no scan
+     - 1
+     - D on TIELO, clock on the core clock
+   * - TIEHIx1
+     - 1
+     - (drives the second row's gate inputs)
+
+The clusters are placed by the placement stage after global placement.
+Each grid point takes the nearest place in the rows where a whole cluster
+fits and that no cluster placed before it already serves (within half the
+smaller pitch). Rows stand only outside the macros, their keep-out halos
+and the closed strips at the die edge, so a point over a macro moves into a
+level-plane channel, the band along the north edge or the open rows beside
+a group, and clusters stand at both ends of the strip. The gates and the
+tie nets are dont_touch, so no repair or resize removes them; legalization
+moves the design's cells around the clusters, which stand FIRM.
+
+The spare flop is clocked now: its clock pin is on the core clock, so the
+tree builder hangs it on the leaf of its eighth of the strip, which adds
+51 sinks to the 16,700 registers of the core tree. A fix joins its D and QN
+in metal and takes the clock it already has; the hold of the new path is
+then checked on the fixed layout, and spare buffers serve as delay. Its D
+is tied, so no path ends or starts at it today and hold repair adds
+nothing for it. It has no scan input, the chains leave it out, and they
+stay at 16, balanced within 1%, as before.
+
+The floorplan check counts the spares by kind against this section and
+measures, for every register of the standard-cell area, the Manhattan
+distance from its centre to the nearest cluster's centre against the reach
+of 31.6 um. The pitch along the strip is set by the registers near the
+north and south edges, which only the nearest grid row serves; inside the
+strip the grid is closer than it needs to be, and on the placement of this
+flow 19 of the 51 clusters, most of them in the middle row, could each be
+lost with every register still within reach (the other 32 each leave up to
+242 registers beyond it). The check therefore counts the clusters as well as
+measuring the reach, and a copy of the placement without cluster 2 (west
+end, north row) fails it on both.
+
 Power
 -----
 

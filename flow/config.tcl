@@ -70,6 +70,28 @@ set place_density 0.60
 set channel_density 50.0
 set pin_face_depth 4.0
 
+# SPARES
+# One cluster: kind, cell, count and which of its two rows, in their order
+# along the row. The grid of clusters and the reach it gives are derived in
+# the plan's floorplan section.
+set spare_cluster {
+  tielo TIELOx1_ASAP7_75t_R   1 0
+  inv   INVx2_ASAP7_75t_R     2 0
+  buf   BUFx2_ASAP7_75t_R     2 0
+  nand2 NAND2x2_ASAP7_75t_R   2 0
+  nor2  NOR2x2_ASAP7_75t_R    2 0
+  aoi22 AOI22x1_ASAP7_75t_R   1 1
+  oai22 OAI22x1_ASAP7_75t_R   1 1
+  xor2  XOR2x2_ASAP7_75t_R    1 1
+  xnor2 XNOR2x2_ASAP7_75t_R   1 1
+  dff   DFFHQNx1_ASAP7_75t_R  1 1
+  tiehi TIEHIx1_ASAP7_75t_R   1 1
+}
+set spare_columns 17
+set spare_rows 3
+set spare_clusters 51
+set spare_reach 31.6
+
 # ROUTE
 set route_overflow_limit 0
 

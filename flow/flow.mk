@@ -32,7 +32,7 @@ $(FLOORPLAN_DIR)/towanda_lmc_pins.odb: flow/pins.tcl $(FLOORPLAN_DIR)/towanda_lm
 $(FLOORPLAN_DIR)/towanda_lmc_pdn.odb: flow/pdn.tcl $(FLOORPLAN_DIR)/towanda_lmc_pins.odb
 	$(call run_stage,pdn,$(FLOORPLAN_DIR)/pdn.log,$(FUNC_SDC),func)
 
-$(PLACE_DIR)/towanda_lmc.odb: flow/place.tcl flow/scan_stitch.tcl $(FLOORPLAN_DIR)/towanda_lmc_pdn.odb $(FUNC_SDC)
+$(PLACE_DIR)/towanda_lmc.odb: flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(FLOORPLAN_DIR)/towanda_lmc_pdn.odb $(FUNC_SDC)
 	$(call run_stage,place,$(PLACE_DIR)/place.log,$(FUNC_SDC),func)
 
 $(PLACE_DIR)/towanda_lmc.def: $(PLACE_DIR)/towanda_lmc.odb
@@ -61,9 +61,10 @@ place-check: $(PLACE_DIR)/towanda_lmc.def scripts/check_floorplan.tcl
 	DEF=$(abspath $(PLACE_DIR)/towanda_lmc.def) $(CHECK_FLOORPLAN) < /dev/null
 
 # The check must reject a copy of the placed design with one level plane macro
-# turned R90, one with a quantizer pin moved off the west edge, and one whose
-# die is taller than the frozen outline.
-FLOORPLAN_FAULTS := turned_macro moved_pin grown_die
+# turned R90, one with a quantizer pin moved off the west edge, one whose
+# die is taller than the frozen outline, and one without spare cluster 2, which
+# must fail on the count and on the reach.
+FLOORPLAN_FAULTS := turned_macro moved_pin grown_die removed_spare_cluster
 
 place-check-fails: $(PLACE_DIR)/towanda_lmc.def scripts/check_floorplan.tcl \
   $(foreach fault,$(FLOORPLAN_FAULTS),tests/cases/$(fault).sed)
@@ -78,7 +79,16 @@ place-check-fails: $(PLACE_DIR)/towanda_lmc.def scripts/check_floorplan.tcl \
 	  fi; \
 	  grep "^FAIL" build/check/$$fault.log; \
 	done
+	@grep -q "^FAIL .* registers lie farther than" build/check/removed_spare_cluster.log \
+	  || { echo "floorplan check found no register beyond reach without spare cluster 2"; exit 1; }
 	@echo "floorplan check rejects every fault"
+
+# SPARE GRID
+# Reach of a metal-only fix and the spare grid that it gives, as the plan's
+# floorplan section quotes them.
+.PHONY: spare-plan
+spare-plan:
+	@python3 scripts/spare_reach.py
 
 # PICTURE
 runs/place.png: $(PLACE_DIR)/towanda_lmc.def flow/picture.tcl

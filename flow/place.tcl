@@ -67,6 +67,9 @@ foreach inst [$block getInsts] {
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# SPARE CELLS
+source [file join $flow_dir spares.tcl]
+
 # SCAN CHAINS
 source [file join $flow_dir scan_stitch.tcl]
 
@@ -93,7 +96,7 @@ proc remove_idle_buffers {} {
   while {$idle_found} {
     set idle_found 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
       }
       set output_net [[$inst findITerm Y] getNet]

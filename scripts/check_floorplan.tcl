@@ -263,6 +263,145 @@ foreach layer_name {M8 M9} {
 }
 pass "supply on [join $supply_layers {, }]"
 
+# SPARES
+# Every cluster holds the cells that the flow settings give, the gates' inputs
+# are on the cluster's tie cells (the flop's clock on the core clock), and
+# every register lies within the plan's reach of a cluster's centre.
+set spare_pattern {^spare_c(\d+)_([a-z0-9]+)_(\d+)$}
+set spare_kinds [dict create]
+set spare_per_cluster 0
+foreach {kind master_name count cluster_row} $spare_cluster {
+  dict set spare_kinds $kind [list $master_name $count]
+  incr spare_per_cluster $count
+}
+set clusters [dict create]
+set spare_counts [dict create]
+set spare_faults 0
+set spare_cell_faults 0
+proc spare_fail {message {per_cell 0}} {
+  incr ::spare_faults
+  if {$per_cell} {
+    incr ::spare_cell_faults
+    if {$::spare_cell_faults > 10} {
+      return
+    }
+  }
+  fail $message
+}
+foreach inst $cells {
+  set name [$inst getName]
+  if {![regexp $spare_pattern $name -> cluster kind index]} {
+    continue
+  }
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $spare_kinds $kind] || [lindex [dict get $spare_kinds $kind] 0] ne $master_name} {
+    spare_fail "spare $name is $master_name, not a cell of the cluster" 1
+    continue
+  }
+  dict incr spare_counts $kind
+  dict lappend clusters $cluster $inst
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+      spare_fail "spare $name input [[$term getMTerm] getName] floats" 1
+      continue
+    }
+    if {$kind eq "dff" && [[$term getMTerm] getName] eq "CLK"} {
+      if {[llength [$net getBTerms]] == 0 && ![string match clk* [$net getName]]} {
+        spare_fail "spare flop $name is clocked from [$net getName]" 1
+      }
+      continue
+    }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [regexp {^TIE(HI|LO)} [[[$other getInst] getMaster] getName]] &&
+          [regexp "^spare_c${cluster}_tie" [[$other getInst] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      spare_fail "spare $name input [[$term getMTerm] getName] is not on its cluster's tie cell" 1
+    }
+  }
+}
+set centres {}
+dict for {cluster members} $clusters {
+  if {[llength $members] != $spare_per_cluster} {
+    spare_fail "spare cluster $cluster has [llength $members] cells, not $spare_per_cluster"
+  }
+  set x0 {}
+  foreach inst $members {
+    set box [$inst getBBox]
+    if {$x0 eq {}} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    } else {
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+  }
+  lappend centres [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+set cluster_count [dict size $clusters]
+if {$cluster_count != $spare_clusters} {
+  spare_fail "$cluster_count spare clusters, the plan gives $spare_clusters"
+}
+set counts {}
+dict for {kind entry} $spare_kinds {
+  set found [expr {[dict exists $spare_counts $kind] ? [dict get $spare_counts $kind] : 0}]
+  lappend counts "$found $kind ([lindex $entry 0])"
+  if {$found != [lindex $entry 1] * $spare_clusters} {
+    spare_fail "$found spare $kind cells, the plan gives [expr {[lindex $entry 1] * $spare_clusters}]"
+  }
+}
+puts "spare cells by kind: [join $counts {, }]"
+
+set farthest 0.0
+set farthest_name none
+set beyond 0
+set registers 0
+foreach inst $cells {
+  set name [$inst getName]
+  if {![regexp {^(SDF|DFF|DHL|DLL|ASYNC_DFF)} [[$inst getMaster] getName]] || [regexp $spare_pattern $name]} {
+    continue
+  }
+  incr registers
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest {}
+  foreach centre $centres {
+    set distance [um [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]]
+    if {$nearest eq {} || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest eq {}} {
+    break
+  }
+  if {$nearest > $spare_reach} {
+    incr beyond
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_name $name
+  }
+}
+if {[llength $centres] == 0} {
+  spare_fail "no spare cluster"
+} elseif {$beyond > 0} {
+  spare_fail [format "%d of %d registers lie farther than %.1f um from a spare cluster, the farthest %s at %.1f um" \
+    $beyond $registers $spare_reach $farthest_name $farthest]
+}
+if {$spare_faults == 0} {
+  pass [format "%d spare clusters of %d cells; every one of %d registers within %.1f um of a cluster (Manhattan), the farthest %s at %.1f um" \
+    $cluster_count $spare_per_cluster $registers $spare_reach $farthest_name $farthest]
+}
+
 # SCAN
 proc kept_plain {name} {
   foreach pattern $::unswapped_patterns {
@@ -277,7 +416,9 @@ set plain_flops 0
 foreach inst $cells {
   set master_name [[$inst getMaster] getName]
   set name [$inst getName]
-  if {[string match SDF* $master_name]} {
+  if {[regexp $spare_pattern $name]} {
+    continue
+  } elseif {[string match SDF* $master_name]} {
     if {[kept_plain $name]} {
       fail "$name is a scan flop but must stay out of the chains"
     }
