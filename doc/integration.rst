@@ -301,6 +301,38 @@ M9 supply straps. The chip's own wires and cells must keep the usual
 spacing to the die edge, and the block expects the bump sites above to be
 left to its supplies.
 
+Spare cells
+-----------
+
+The block carries 51 clusters of spare gates for metal-only fixes after
+tape-out, on a 17 x 3 grid that the design plan's floorplan section derives
+from the reach of such a fix (31.6 um, Manhattan, within 50 ps of added
+wire delay at SS). Each cluster holds two rows of about 3.5 um:
+
+- ``spare_cNN_tielo_0`` (``TIELOx1``), ``spare_cNN_inv_0/1`` (``INVx2``),
+  ``spare_cNN_buf_0/1`` (``BUFx2``), ``spare_cNN_nand2_0/1`` (``NAND2x2``),
+  ``spare_cNN_nor2_0/1`` (``NOR2x2``), all inputs on net ``spare_cNN_lo``
+- ``spare_cNN_aoi22_0`` (``AOI22x1``), ``spare_cNN_oai22_0`` (``OAI22x1``),
+  ``spare_cNN_xor2_0`` (``XOR2x2``), ``spare_cNN_xnor2_0`` (``XNOR2x2``), all
+  inputs on net ``spare_cNN_hi``, driven by ``spare_cNN_tiehi_0``
+  (``TIEHIx1``)
+- ``spare_cNN_dff_0`` (``DFFHQNx1``, no scan), D on ``spare_cNN_lo``, clock
+  on the core clock leaf of its eighth of the strip, QN open
+
+``make views`` writes ``build/views/towanda_lmc_spares.txt`` from the final
+database: every spare with its cluster, cell, lower-left corner and
+orientation, and the net on each pin. To use a spare in a fix, take the
+nearest cluster to the fix point from that list, disconnect the spare's
+inputs from the tie net and join them to the fix's nets, join the output to
+its loads, and route the changed nets in metal only; the tie cells stay to
+tie any input that the fix leaves unused. The spare flop already has its
+clock: a fix joins only its D and QN, and the new paths' setup and hold are
+then timed on the fixed layout, with spare buffers as delay where hold
+needs it. The spare flop is not in the chains, so a fix that uses it leaves
+that register out of scan test. No spare output drives anything today, the
+gates and tie nets are dont_touch in the flow, and the spares change no
+port timing.
+
 Timing views
 ------------
 

@@ -35,6 +35,14 @@ if {[info exists ::env(UNITS)]} {
   select -type Net -name clk_trunk* -highlight $group
   select -type Net -name clk_tap* -highlight $group
   gui::clear_selections
+} elseif {[info exists ::env(SPARES)]} {
+  # The spare clusters in one highlight colour over the macros, and the
+  # registers in another, so that the reach of each cluster can be seen.
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Layers/*" visible false
+  select -type Inst -name *_DFF* -highlight 1
+  select -type Inst -name spare_c* -highlight 0
+  gui::clear_selections
 } elseif {[info exists ::env(ROUTED)]} {
   gui::set_display_controls "Layers/*" visible false
   foreach layer {M2 M3 M4 M5 M6 M7} {
@@ -54,4 +62,4 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
-  -width [expr {[info exists ::env(ROUTED)] || [info exists ::env(UNITS)] ? 1000 : 1600}] $::env(PICTURE)
+  -width [expr {[info exists ::env(ROUTED)] || [info exists ::env(UNITS)] || [info exists ::env(SPARES)] ? 1000 : 1600}] $::env(PICTURE)

@@ -48,6 +48,10 @@ $(VIEWS_DIR)/towanda_lmc_%.sdc: flow/views.tcl $(FINAL_DIR)/towanda_lmc.odb cons
 $(VIEWS_DIR)/towanda_lmc.lef: $(VIEWS_DIR)/towanda_lmc_slow.lib
 	@test -s $@
 
+# SPARE INVENTORY
+$(VIEWS_DIR)/towanda_lmc_spares.txt: flow/spare_inventory.tcl $(FINAL_DIR)/towanda_lmc.odb
+	$(call run_stage,spare_inventory,$(VIEWS_DIR)/spare_inventory.log,$(FUNC_SDC),func)
+
 # CHAIN ORDER
 $(VIEWS_DIR)/towanda_lmc_chains.txt: flow/chain_order.tcl $(FINAL_DIR)/towanda_lmc.odb
 	$(call run_stage,chain_order,$(VIEWS_DIR)/chain_order.log,$(FUNC_SDC),func)
@@ -74,6 +78,10 @@ runs/floorplan.png: $(FINAL_DIR)/towanda_lmc.def flow/picture.tcl
 	UNITS=1 DEF=$(abspath $(FINAL_DIR)/towanda_lmc.def) PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -exit flow/picture.tcl < /dev/null > $(FINAL_DIR)/floorplan_picture.log 2>&1
 
+runs/spares.png: $(FINAL_DIR)/towanda_lmc.def flow/picture.tcl
+	SPARES=1 DEF=$(abspath $(FINAL_DIR)/towanda_lmc.def) PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -exit flow/picture.tcl < /dev/null > $(FINAL_DIR)/spares_picture.log 2>&1
+
 runs/layout.png: $(FINAL_DIR)/towanda_lmc.def flow/picture.tcl
 	ROUTED=1 DEF=$(abspath $(FINAL_DIR)/towanda_lmc.def) PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -exit flow/picture.tcl < /dev/null > $(FINAL_DIR)/picture.log 2>&1
@@ -87,8 +95,8 @@ gds: $(FINAL_DIR)/towanda_lmc.gds
 # The kit has one set of extraction rules, so one SPEF serves every corner.
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/towanda_lmc_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/towanda_lmc_$(mode).sdc) $(VIEWS_DIR)/towanda_lmc.lef \
-  $(VIEWS_DIR)/towanda_lmc_chains.txt $(FINAL_DIR)/towanda_lmc.gds $(FINAL_DIR)/towanda_lmc.v $(FINAL_DIR)/towanda_lmc.spef
-layout-picture: runs/layout.png runs/floorplan.png
+  $(VIEWS_DIR)/towanda_lmc_chains.txt $(VIEWS_DIR)/towanda_lmc_spares.txt $(FINAL_DIR)/towanda_lmc.gds $(FINAL_DIR)/towanda_lmc.v $(FINAL_DIR)/towanda_lmc.spef
+layout-picture: runs/layout.png runs/floorplan.png runs/spares.png
 
 # SKEW ON SCAN LINKS
 # Shift-mode skew and hold slack of every chain link, grouped by where its
