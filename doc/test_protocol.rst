@@ -5,7 +5,13 @@ Towanda-LMC is tested by full scan in 16 chains and by a March C- BIST on
 its nine SRAM macros. Both are reached through the IEEE 1149.1 TAP, which
 selects scan mode and starts and reads BIST. Every flop is a scan flop
 except the TAP's own flops, the asynchronous pair of each reset
-synchronizer and the first stage of each two-flop synchronizer. The chain
+synchronizer, the first stage of each two-flop synchronizer and the 51
+spare flops (``spare_cNN_dff_0``, ``DFFHQNx1``). A spare flop is clocked
+from the core clock tree but its D is tied low and its output drives
+nothing, so it holds 0 from its first clock edge on, affects no pattern,
+and no chain passes through it; the chains have the same 16 lengths with the spares in as
+without them. A metal-only fix that puts a spare flop into the logic leaves
+that register out of scan. The chain
 and BIST figures below come from the release database, run ``release_1_0``
 (``runs/release_1_0.rst``). The signed-off database of ``signoff_02``
 differs from it only by six clock leaf buffers, and its chains and BIST

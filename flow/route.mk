@@ -98,6 +98,17 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/towanda_lmc_$(corner).lib) 
   $(VIEWS_DIR)/towanda_lmc_chains.txt $(VIEWS_DIR)/towanda_lmc_spares.txt $(FINAL_DIR)/towanda_lmc.gds $(FINAL_DIR)/towanda_lmc.v $(FINAL_DIR)/towanda_lmc.spef
 layout-picture: runs/layout.png runs/floorplan.png runs/spares.png
 
+# HAND-OFF CHECKSUMS
+# A SHA-256 of every hand-off view, so that a release record can say which
+# files belong to it.
+HANDOFF_VIEWS := final/towanda_lmc.gds views/towanda_lmc.lef \
+  $(foreach corner,$(VIEW_CORNERS),views/towanda_lmc_$(corner).lib) final/towanda_lmc.v final/towanda_lmc.spef \
+  $(foreach mode,$(VIEW_MODES),views/towanda_lmc_$(mode).sdc) views/towanda_lmc_chains.txt views/towanda_lmc_spares.txt
+
+.PHONY: views-checksums
+views-checksums: views
+	@cd build && sha256sum $(HANDOFF_VIEWS)
+
 # SKEW ON SCAN LINKS
 # Shift-mode skew and hold slack of every chain link, grouped by where its
 # two flops hang on the clock trunk, from the final database at each corner.
