@@ -118,7 +118,7 @@ on the SRAMs' typical-only views and stated powers, so they are estimates.
 | `tb/` | the top-level testbench, SRAM models and kit-cell models |
 | `tests/` | our own check benches and their inputs (`tests/cases/`) |
 | `constraints/` | one SDC per mode, sharing one file by clock and interface |
-| `flow/` | floorplan, scan, power grid, placement, clock tree, routing, ECO, GDS and view scripts |
+| `flow/` | floorplan, scan, power grid, placement with the spare cells, clock tree, routing, ECO, GDS and view scripts |
 | `scripts/` | our own checks of the targets that the sign-off command does not measure |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `tools/` | everything that names our synthesis, layout, simulation and equivalence tools |
@@ -142,7 +142,9 @@ Icarus Verilog are used as installed on the machine.
 | `make synth` | synthesis at the slow corner into `build/synth` |
 | `make place` | floorplan, scan swap, pins, power grid, placement and chain stitching |
 | `make final gds` | clock tree, routing, ECO, final database and GDS |
-| `make views` | the hand-off views: GDS, LEF abstract, Liberty at SS, FF and TT, final netlist, SPEF, SDC for each mode and the chain order |
+| `make views` | the hand-off views: GDS, LEF abstract, Liberty at SS, FF and TT, final netlist, SPEF, SDC for each mode, the chain order and the spare inventory |
+| `make views-checksums` | a SHA-256 of every hand-off view |
+| `make spare-plan` | the reach of a metal-only fix and the spare grid it gives, as the plan quotes them |
 | `make signoff` | the whole build, the sign-off run and our own checks on the final database |
 | `make check-all` | our own checks alone |
 | `make check-faults` | each own check against its planted fault |
@@ -153,6 +155,7 @@ checks and the mutants, the decoder-side check with its planted faults,
 synthesis, the flow through placement, the
 equivalence of the synthesized netlist with the RTL and of the placed
 netlist with the synthesized one, the early sign-off on the placed DEF, and
-the floorplan check with its planted faults. A clean-clone run of
+the floorplan check (with the spare counts and reach) and its planted
+faults. A clean-clone run of
 `.ci/run` on commit `6d674e6` passed in 25 minutes. `build/` should be a link
 to a folder outside the checkout, and everything in it is rebuilt by make.
