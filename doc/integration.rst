@@ -8,13 +8,19 @@ what the chip needs to place, feed, clock, reset and time it. Ports and
 registers are in the interface note, and function, clocking and test in the
 design plan.
 
-The block is signed off on the database of run ``signoff_02``
-(``runs/signoff_02.rst``), with a buffer on every switching port. Its flow
-extraction gives setup WNS +81.8 ps at SS and hold WNS +14.1 ps at FF over
-all four modes, and the sign-off figures are in its record. Figures marked
-``release_1_0`` come from the database of version 1.0, which differs from
-it only by six clock leaf buffers that the ECO stage upsized, so pins,
-chains, BIST and power are the same in both.
+Release 1.0.1 (commit ``6cf23e1``, tag ``v1.0.1``) is signed off on the
+database of run ``release_1_0_1`` (``runs/release_1_0_1.rst``, which also
+lists the checksums of its hand-off views), with a buffer on every
+switching port. That database is the one of run ``signoff_02``
+(``runs/signoff_02.rst``) rebuilt: every hand-off view but the GDS has the
+same checksum, and the GDS differs only in its date fields. Figures marked
+``signoff_02`` therefore hold for release 1.0.1. Its flow extraction gives
+setup WNS +81.8 ps at SS and hold WNS +14.1 ps at FF over all four modes,
+and the sign-off figures are in the records. Figures marked ``release_1_0``
+come from the database of version 1.0 (commit ``47ca17f``), which differs
+from it only by six clock leaf buffers that the ECO stage upsized, so pins,
+chains, BIST and power are the same in both. The spare cells described
+below come with release 1.1; release 1.0.1 has none.
 
 Outline and pins
 ----------------

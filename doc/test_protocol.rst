@@ -5,17 +5,17 @@ Towanda-LMC is tested by full scan in 16 chains and by a March C- BIST on
 its nine SRAM macros. Both are reached through the IEEE 1149.1 TAP, which
 selects scan mode and starts and reads BIST. Every flop is a scan flop
 except the TAP's own flops, the asynchronous pair of each reset
-synchronizer, the first stage of each two-flop synchronizer and the 51
-spare flops (``spare_cNN_dff_0``, ``DFFHQNx1``). A spare flop is clocked
-from the core clock tree but its D is tied low and its output drives
-nothing, so it holds 0 from its first clock edge on, affects no pattern,
-and no chain passes through it; the chains have the same 16 lengths with the spares in as
-without them. A metal-only fix that puts a spare flop into the logic leaves
-that register out of scan. The chain
-and BIST figures below come from the release database, run ``release_1_0``
-(``runs/release_1_0.rst``). The signed-off database of ``signoff_02``
-differs from it only by six clock leaf buffers, and its chains and BIST
-results are the same.
+synchronizer, the first stage of each two-flop synchronizer and, from
+release 1.1 on, the 51 spare flops (``spare_cNN_dff_0``, ``DFFHQNx1``). A
+spare flop is clocked from the core clock tree but its D is tied low and
+its output drives nothing, so it holds 0 from its first clock edge on,
+affects no pattern, and no chain passes through it; the chains have the
+same 16 lengths with the spares in as without them. A metal-only fix that
+puts a spare flop into the logic leaves that register out of scan. The
+chain and BIST figures below come from the database of release 1.0.1
+(commit ``6cf23e1``), run ``release_1_0_1`` (``runs/release_1_0_1.rst``):
+its chain view, ``make bist-table`` and ``make check-scan-shift`` in that
+run.
 
 Test access port
 ----------------
@@ -218,14 +218,14 @@ Scan chains
 The chains are cut from the placement along the strip and stitched from
 each flop's QN to the next flop's SI. ASAP7's scan flop (``SDFH``) has only
 a QN output, and the bit inverts at every flop. Repair has also put
-inverters into some links. In ``release_1_0`` there are 120 of them, in
+inverters into some links. In ``release_1_0_1`` there are 120 of them, in
 runs of two, four or six within a link, and flop k of every chain holds
 the ``scan_in`` bit true for odd k and inverted for even k. A lockup latch
 (``DLL``), open while its clock is low, stands wherever a chain passes
 between ``clk`` and ``s_axi_aclk`` flops or between the west and east
 halves of the ``clk`` trunk. A latch adds no shift cycle.
 
-.. list-table:: Chains of the final database, run ``release_1_0``
+.. list-table:: Chains of the final database, run ``release_1_0_1``
    :header-rows: 1
 
    * - chain
@@ -323,7 +323,7 @@ through SI pins, link buffers, inverters and latches to ``scan_out``, and
 it fails when a chain is broken, branches, ends at another chain's port, or
 leaves a scan flop out. ``make chains-view-fails`` shows it refusing a copy
 of the final DEF in which one flop's SI is moved onto ``scan_in[3]``. The
-start of chain 1, its latch and its end, from ``release_1_0``:
+start of chain 1, its latch and its end, from ``release_1_0_1``:
 
 .. code-block:: text
 
@@ -344,7 +344,7 @@ The chain order changes with every layout run, so patterns are generated
 from the view of the database that is taped out.
 
 The shift of every chain was also simulated on a netlist written from the
-final DEF of ``release_1_0`` (``make check-scan-shift``). Each chain
+final DEF of ``release_1_0_1`` (``make check-scan-shift``). Each chain
 returned its ``scan_in`` stream at ``scan_out`` after 1,042 shifts (chains
 0 to 7) or 1,041 shifts and inverted (chains 8 to 15), as in the table
 above.
@@ -402,13 +402,13 @@ bit is kept. The tester polls BIST_STATUS until done is set. With the core
 idle at the request, it can instead wait 3,000 ``clk`` cycles and read
 once.
 
-In ``release_1_0`` the final netlist ran BIST once clean and once with a
+In ``release_1_0_1`` the final netlist ran BIST once clean and once with a
 stuck read bit planted in each macro (``make bist-table``). Done was not
 yet set at the capture 2,640 cycles after the request and was set at the
 one 2,940 cycles after it, in every run. Each planted fault set its own
 macro's flag and no other.
 
-.. list-table:: BIST on the final netlist, run ``release_1_0``
+.. list-table:: BIST on the final netlist, run ``release_1_0_1``
    :header-rows: 1
 
    * - planted fault

@@ -33,3 +33,4 @@ views_02,views,,,,,,,ca3b337
 views_03,views,,,,,,,08d8c70
 decode_01,model,,,,,,,b7ab4dc
 signoff_02,signoff,88.5,0.0,13.7,0,0,13159,08d8c70
+release_1_0_1,signoff,88.5,0.0,13.7,0,0,13159,6cf23e1
