@@ -1,17 +1,5 @@
 #!/usr/bin/env python3
-"""Before-and-after table of two sign-off runs.
-
-Usage: compare_reports.py BEFORE_NAME BEFORE/report.json AFTER_NAME AFTER/report.json
-       [--chains BEFORE_CHAINS AFTER_CHAINS]
-
-Reads the figures of each run's report.json (written by the sign-off
-command) and prints a reStructuredText list-table with one row for each
-figure that a release record compares: cells, cell area, utilization, power,
-worst setup and hold slack of each mode (the worst corner), DRC, IR drop of
-each rail, wire length and, given the chain views, the chain lengths. A
-figure that a report lacks stops the script, so a table is never printed
-with a gap.
-"""
+# Before-and-after table of two sign-off runs, from their report.json files.
 import json
 import re
 import sys
@@ -68,7 +56,7 @@ def main(argv):
         chains = argv[at + 1:at + 3]
         argv = argv[:at]
     if len(argv) != 4:
-        sys.exit(__doc__)
+        sys.exit("usage: compare_reports.py NAME REPORT NAME REPORT [--chains VIEW VIEW]")
     names = argv[0::2]
     reports = []
     for name, path in zip(names, argv[1::2]):

@@ -1,20 +1,5 @@
 #!/usr/bin/env python3
-"""Reach of a metal-only fix and the spare grid that it gives.
-
-A fix that uses a spare gate takes the net from the fix point to the
-cluster (driven by the design's gate, at the weakest allowed drive, x1) and
-the spare's output back (driven by the spare, x2). Each leg is as long as the
-Manhattan distance D from the fix point to the cluster. The added delay at
-the slow corner is the drivers' load slope times the wire capacitance, plus
-each leg's own Elmore delay. D is the largest distance whose added delay
-stays within the budget. The grid then takes the number of rows across the
-core that needs the fewest clusters, with every point of the core within D
-of a grid point.
-
-The load slopes come from the kit's slow Liberty tables (RVT), the wire's
-resistance and capacitance from the kit's signal RC. The figures in the
-plan's floorplan section are this script's output (make spare-plan).
-"""
+# Reach of a metal-only fix and the spare grid it gives (make spare-plan).
 import gzip
 import math
 import os
