@@ -86,9 +86,16 @@ place-check-fails: $(PLACE_DIR)/towanda_lmc.def scripts/check_floorplan.tcl \
 # SPARE GRID
 # Reach of a metal-only fix and the spare grid that it gives, as the plan's
 # floorplan section quotes them.
-.PHONY: spare-plan
+.PHONY: spare-plan spare-loss
 spare-plan:
 	@python3 scripts/spare_reach.py
+
+# How many registers each spare cluster alone keeps within reach.
+spare-loss: $(PLACE_DIR)/towanda_lmc.def scripts/spare_loss.tcl
+	@mkdir -p build/check
+	@DEF=$(abspath $(PLACE_DIR)/towanda_lmc.def) openroad -no_init -no_splash -exit scripts/spare_loss.tcl \
+	  < /dev/null > build/check/spare_loss.log 2>&1; status=$$?; \
+	  grep -E "^(cluster|FAIL|[0-9]+ of)" build/check/spare_loss.log; exit $$status
 
 # PICTURE
 runs/place.png: $(PLACE_DIR)/towanda_lmc.def flow/picture.tcl
