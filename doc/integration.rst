@@ -8,19 +8,18 @@ what the chip needs to place, feed, clock, reset and time it. Ports and
 registers are in the interface note, and function, clocking and test in the
 design plan.
 
-Release 1.0.1 (commit ``6cf23e1``, tag ``v1.0.1``) is signed off on the
-database of run ``release_1_0_1`` (``runs/release_1_0_1.rst``, which also
-lists the checksums of its hand-off views), with a buffer on every
-switching port. That database is the one of run ``signoff_02``
-(``runs/signoff_02.rst``) rebuilt: every hand-off view but the GDS has the
-same checksum, and the GDS differs only in its date fields. Figures marked
-``signoff_02`` therefore hold for release 1.0.1. Its flow extraction gives
-setup WNS +81.8 ps at SS and hold WNS +14.1 ps at FF over all four modes,
-and the sign-off figures are in the records. Figures marked ``release_1_0``
-come from the database of version 1.0 (commit ``47ca17f``), which differs
-from it only by six clock leaf buffers that the ECO stage upsized, so pins,
-chains, BIST and power are the same in both. The spare cells described
-below come with release 1.1; release 1.0.1 has none.
+Release 1.1 (commit ``981dfd9``, tag ``v1.1``) is signed off on the
+database of run ``release_1_1`` (``runs/release_1_1.rst``, which also lists
+the checksums of its hand-off views), with a buffer on every switching port
+and 51 clusters of spare cells. Its flow extraction gives setup WNS
++97.1 ps at SS and hold WNS +13.4 ps at FF over all four modes, and the
+sign-off figures are in its record. The spares came in after global
+placement, so the outline, the macros, the pins, the power grid and the
+bump sites are those of release 1.0.1 (``6cf23e1``, run
+``release_1_0_1``), which equals ``signoff_02`` and, but for six clock leaf
+buffers, ``release_1_0`` (``47ca17f``). Outline, pin, grid and bump
+figures marked with those runs therefore hold for release 1.1, while timing
+figures marked with them describe the earlier database.
 
 Outline and pins
 ----------------
@@ -113,9 +112,9 @@ cycle (6 mW per 256x128, 3.5 mW per 256x64), which is an estimate from the
 macros' stated powers.
 
 On the release database the sign-off command found a worst static drop
-of 5.31 mV (0.76%) on VDD, at the level plane's third 1 odd macro, and
-6.26 mV (0.89%) on VSS, at the line buffer, with 115.5 mW from the
-workload's simulated activity at the typical corner (``release_1_0``).
+of 5.32 mV (0.76%) on VDD, at the level plane's third 1 odd macro, and
+6.25 mV (0.89%) on VSS, at the line buffer, with 115.6 mW from the
+workload's simulated activity at the typical corner (``release_1_1``).
 The block thus takes under a third of its 2.4% share; the top's own drop
 from the bumps to the block comes on top.
 
@@ -158,7 +157,7 @@ derates (``scripts/clock_latency.tcl``, ``make view-latency``). The mean is
 midway between early and late arrival over the rising-edge registers, and
 it is the point from which the port budgets count.
 
-.. list-table:: Insertion delay from the pin (``signoff_02``), ps
+.. list-table:: Insertion delay from the pin (``release_1_1``), ps
    :header-rows: 1
 
    * - clock
@@ -169,31 +168,33 @@ it is the point from which the port budgets count.
      - FF mean
      - FF range
    * - ``clk``
-     - 278.5
-     - 246.9 to 333.8
-     - 209.5
-     - 184.9 to 249.6
-     - 171.1
-     - 150.0 to 204.6
+     - 285.6
+     - 254.5 to 339.5
+     - 214.8
+     - 190.5 to 255.6
+     - 175.4
+     - 154.6 to 208.6
    * - ``s_axi_aclk``
-     - 282.1
-     - 254.3 to 319.3
-     - 194.7
-     - 176.7 to 217.7
-     - 144.5
-     - 131.8 to 160.0
+     - 298.0
+     - 265.7 to 325.1
+     - 206.6
+     - 182.3 to 225.8
+     - 153.9
+     - 134.5 to 168.6
    * - ``tap_tck``
-     - 57.2
-     - 51.5 to 63.0
-     - 41.5
-     - 37.3 to 45.6
-     - 33.0
-     - 29.7 to 36.2
+     - 56.3
+     - 50.9 to 61.8
+     - 40.3
+     - 36.6 to 44.3
+     - 31.7
+     - 28.8 to 34.8
 
-The latest ``clk`` sink at every corner is an SRAM clock pin, a level plane
-macro at SS and TT and the second output buffer macro at FF. Note that the
-register tree is 3.6 ps later than the core tree at SS but 14.8 ps earlier
-at TT and 26.6 ps earlier at FF, because it was balanced at SS only.
+The latest ``clk`` sink at every corner is an SRAM clock pin, the level
+plane's third 1 even macro. Note that the register tree is 12.4 ps later
+than the core tree at SS but 8.2 ps earlier at TT and 21.5 ps earlier at
+FF, because it was balanced at SS only. In release 1.0.1 the ``clk`` means
+were 278.5, 209.5 and 171.1 ps; the spare flops hang on the core tree's
+leaves, and the tree was built again around them.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -274,7 +275,7 @@ Scan and TAP
 ------------
 
 The chip's test controller reaches the block through its TAP and 16 scan
-chains. The chains hold 1,041 to 1,042 flops each (``release_1_0``) and are
+chains. The chains hold 1,041 to 1,042 flops each (``release_1_1``) and are
 stitched in placement order, with a lockup latch wherever a chain passes
 between the two clocks or between branches of the trunk.
 
@@ -292,8 +293,8 @@ between the two clocks or between branches of the trunk.
 The flow repairs hold under the scan constraints as well as the
 functional ones, so every scan input is timed at the 0 ps minimum input
 delay of the constraints and needs no extra hold at the chip. The worst
-hold of both scan modes in ``signoff_02`` is +14.1 ps at FF with flow
-extraction and +13.7 ps at FF in sign-off (+32.1 ps at SS). The
+hold of both scan modes in ``release_1_1`` is +13.4 ps at FF with flow
+extraction and +13.4 ps at FF in sign-off (+35.8 ps at SS). The
 55 ps miss from ``scan_in`` of the first sign-off (``signoff_01``) no
 longer applies.
 
@@ -327,7 +328,18 @@ wire delay at SS). Each cluster holds two rows of about 3.5 um:
 
 ``make views`` writes ``build/views/towanda_lmc_spares.txt`` from the final
 database: every spare with its cluster, cell, lower-left corner and
-orientation, and the net on each pin. To use a spare in a fix, take the
+orientation, and the net on each pin. Four lines of cluster 25 in
+``release_1_1``:
+
+.. code-block:: text
+
+   25  spare_c25_dff_0  DFFHQNx1_ASAP7_75t_R  250.452  51.840  R0  CLK=clknet_leaf_125_clk_tap_3_out D=spare_c25_lo QN=open
+   25  spare_c25_nand2_0  NAND2x2_ASAP7_75t_R  249.318  51.570  MX  A=spare_c25_lo B=spare_c25_lo Y=open
+   25  spare_c25_tielo_0  TIELOx1_ASAP7_75t_R  248.184  51.570  MX  L=spare_c25_lo
+   25  spare_c25_xor2_0  XOR2x2_ASAP7_75t_R  249.264  51.840  R0  A=spare_c25_hi B=spare_c25_hi Y=open
+
+On that database every register lies within 31.2 um (Manhattan) of a
+cluster's centre, against the plan's reach of 31.6 um. To use a spare in a fix, take the
 nearest cluster to the fix point from that list, disconnect the spare's
 inputs from the tie net and join them to the fix's nets, join the output to
 its loads, and route the changed nets in metal only; the tie cells stay to
@@ -350,7 +362,7 @@ ahead of the constraints, as sign-off reads them, so that each port budget
 counts from a register near the mean clock arrival of the wired tree
 (``runs/views_03.rst``).
 
-.. list-table:: Hand-off views and their check (``make check-views``) in ``signoff_02``
+.. list-table:: Hand-off views and their check (``make check-views``) in ``release_1_1``
    :header-rows: 1
 
    * - view
@@ -360,15 +372,15 @@ counts from a register near the mean clock arrival of the wired tree
    * - ``towanda_lmc_slow.lib``
      - SS, 0.63 V, 100 C, functional mode
      - 36 port figures against OpenSTA on the flat netlist, 5.0 ps allowed
-     - passes, 36 of 36 within 0.83 ps
+     - passes, 36 of 36 within 0.86 ps
    * - ``towanda_lmc_typical.lib``
      - TT, 0.70 V, 25 C, functional mode
      - as above
-     - passes, 36 of 36 within 0.47 ps
+     - passes, 36 of 36 within 0.49 ps
    * - ``towanda_lmc_fast.lib``
      - FF, 0.77 V, 0 C, functional mode
      - as above
-     - passes, 36 of 36 within 0.46 ps
+     - passes, 36 of 36 within 0.47 ps
    * - ``towanda_lmc_<mode>.sdc``
      - ``func``, ``mbist``, ``scan_shift``, ``scan_capture``
      - read back onto the final database after the SPEF, then clock periods,
@@ -386,7 +398,7 @@ used as follows:
 - Propagate the block's clocks at the top. The models keep the tree's
   insertion delay in clock tree path arcs, which count only on a propagated
   clock. With an ideal clock every port figure is off by the whole
-  insertion delay (about 250 to 330 ps at SS).
+  insertion delay (about 250 to 340 ps at SS).
 - Apply the block's 5% early and late derates to the model at the top. The
   clock-to-output arcs carry none, while the setup and hold arcs already
   hold them.
@@ -400,31 +412,29 @@ maximum wires. All three use the SRAMs' typical-only Liberty, with the 10%
 derate of the SDC.
 
 The SDC views name internal pins and serve the block's own netlist. Their
-port delays refer to one register clock pin for each clock:
+port delays refer to one register clock pin for each clock, which the
+constraints pick near the mean arrival of the wired tree:
 
-.. list-table:: Reference pins of the SDC views, SS with the SPEF loaded (ps)
+.. list-table:: Reference pins of the SDC views (``release_1_1``)
    :header-rows: 1
 
    * - clock
      - reference pin
-     - mid arrival at the pin
-     - mean arrival of the source constraints
+     - mean arrival at SS (ps)
    * - ``clk``
-     - ``u_rev_pass.q5_pos_valid[7]$_DFFE_PP_/CLK``
-     - 278.5
-     - 278.5
+     - ``u_ingest.fifo_mem[10][45]$_DFFE_PP_/CLK``
+     - 285.6
    * - ``s_axi_aclk``
-     - ``u_regs.s_axi_rdata[19]$_DFFE_PP_/CLK``
-     - 278.8
-     - 282.1
+     - ``u_regs.w_data[20]$_DFFE_PP_/CLK``
+     - 298.0
    * - ``tap_tck``
-     - ``u_tap.dr_shift[18]$_DFFE_PN0P_/CLK``
-     - 57.2
-     - 57.2
+     - ``u_tap.g_status[1].u_sync.meta$_DFF_P_/CLK``
+     - 56.3
 
-The source constraints rank the registers by their own arrival measure.
-By the midpoint of early and late arrival used in this table, the
-``s_axi_aclk`` pin lies 3.3 ps from the mean.
+On the ``signoff_02`` database the ``s_axi_aclk`` reference pin lay 3.3 ps
+from the mean by the midpoint of early and late arrival. The arrivals of
+the release 1.1 pins were not measured for this note; the view check
+above holds every port figure of the views to the source constraints.
 
 Known limits
 ------------

@@ -573,14 +573,17 @@ stay at 16, balanced within 1%, as before.
 The floorplan check counts the spares by kind against this section and
 measures, for every register of the standard-cell area, the Manhattan
 distance from its centre to the nearest cluster's centre against the reach
-of 31.6 um. The pitch along the strip is set by the registers near the
-north and south edges, which only the nearest grid row serves; inside the
-strip the grid is closer than it needs to be, and on the placement of this
-flow 19 of the 51 clusters, most of them in the middle row, could each be
-lost with every register still within reach (the other 32 each leave up to
-242 registers beyond it). The check therefore counts the clusters as well as
-measuring the reach, and a copy of the placement without cluster 2 (west
-end, north row) fails it on both.
+of 31.6 um. On the placement and on the final database of release 1.1
+(``release_1_1``) the farthest of the 16,739 registers lies 31.2 um from
+its nearest cluster (``u_rev_pass.q2_band[1][7]``). The pitch along the
+strip is set by the registers near the north and south edges, which only
+the nearest grid row serves; inside the strip the grid is closer than it
+needs to be, and on the placement of release 1.1 21 of the 51 clusters
+could each be lost with every register still within reach, while each of
+the other 30 leaves up to 254 registers beyond it (``make spare-loss``).
+The check therefore counts the clusters as well as measuring the reach, and
+a copy of the placement without cluster 2 (west end, north row) fails it on
+both.
 
 Power
 -----

@@ -12,10 +12,9 @@ its output drives nothing, so it holds 0 from its first clock edge on,
 affects no pattern, and no chain passes through it; the chains have the
 same 16 lengths with the spares in as without them. A metal-only fix that
 puts a spare flop into the logic leaves that register out of scan. The
-chain and BIST figures below come from the database of release 1.0.1
-(commit ``6cf23e1``), run ``release_1_0_1`` (``runs/release_1_0_1.rst``):
-its chain view, ``make bist-table`` and ``make check-scan-shift`` in that
-run.
+chain and BIST figures below come from the database of release 1.1
+(commit ``981dfd9``), run ``release_1_1`` (``runs/release_1_1.rst``): its
+chain view, ``make bist-table`` and ``make check-scan-shift`` in that run.
 
 Test access port
 ----------------
@@ -218,14 +217,15 @@ Scan chains
 The chains are cut from the placement along the strip and stitched from
 each flop's QN to the next flop's SI. ASAP7's scan flop (``SDFH``) has only
 a QN output, and the bit inverts at every flop. Repair has also put
-inverters into some links. In ``release_1_0_1`` there are 120 of them, in
-runs of two, four or six within a link, and flop k of every chain holds
-the ``scan_in`` bit true for odd k and inverted for even k. A lockup latch
-(``DLL``), open while its clock is low, stands wherever a chain passes
-between ``clk`` and ``s_axi_aclk`` flops or between the west and east
-halves of the ``clk`` trunk. A latch adds no shift cycle.
+inverters into some links. In ``release_1_1`` there are 136 of them, in
+runs of two, four, six or eight within a link, and flop k of every chain
+holds the ``scan_in`` bit true for odd k and inverted for even k. A lockup
+latch (``DLL``), open while its clock is low, stands wherever a chain
+passes between ``clk`` and ``s_axi_aclk`` flops or between the west and
+east halves of the ``clk`` trunk. A latch adds no shift cycle. The table is
+printed from the chain view by ``scripts/chain_table.py``.
 
-.. list-table:: Chains of the final database, run ``release_1_0_1``
+.. list-table:: Chains of the final database, run ``release_1_1``
    :header-rows: 1
 
    * - chain
@@ -240,38 +240,38 @@ halves of the ``clk`` trunk. A latch adds no shift cycle.
      - true
    * - 1
      - 1,042
-     - 1 (``scan_lockup_1_0`` on ``clk``, after flop 1,029, into the register domain)
+     - 1 (``scan_lockup_1_0`` on ``clk``, after flop 1,029)
      - 0
      - true
    * - 2
      - 1,042
-     - 1 (``scan_lockup_2_0`` on ``s_axi_aclk``, after flop 115, out of the register domain)
-     - 18
+     - 1 (``scan_lockup_2_0`` on ``s_axi_aclk``, after flop 115)
+     - 12
      - true
    * - 3
      - 1,042
      - 0
-     - 10
+     - 8
      - true
    * - 4
      - 1,042
      - 0
-     - 4
+     - 12
      - true
    * - 5
      - 1,042
      - 0
-     - 4
+     - 8
      - true
    * - 6
      - 1,042
-     - 1 (``scan_lockup_6_0`` on ``clk``, after flop 501, west to east half)
-     - 6
+     - 1 (``scan_lockup_6_0`` on ``clk``, after flop 497)
+     - 4
      - true
    * - 7
      - 1,042
      - 0
-     - 6
+     - 8
      - true
    * - 8
      - 1,041
@@ -281,32 +281,37 @@ halves of the ``clk`` trunk. A latch adds no shift cycle.
    * - 9
      - 1,041
      - 0
-     - 6
+     - 10
      - inverted
    * - 10
      - 1,041
      - 0
-     - 12
+     - 14
      - inverted
-   * - 11, 12
+   * - 11
      - 1,041
      - 0
      - 8
      - inverted
+   * - 12
+     - 1,041
+     - 0
+     - 4
+     - inverted
    * - 13
      - 1,041
      - 0
-     - 6
+     - 10
      - inverted
    * - 14
      - 1,041
      - 0
-     - 18
+     - 20
      - inverted
    * - 15
      - 1,041
      - 0
-     - 10
+     - 14
      - inverted
 
 The chains hold 16,664 flops and 3 lockup latches in all. The chain order
@@ -323,7 +328,7 @@ through SI pins, link buffers, inverters and latches to ``scan_out``, and
 it fails when a chain is broken, branches, ends at another chain's port, or
 leaves a scan flop out. ``make chains-view-fails`` shows it refusing a copy
 of the final DEF in which one flop's SI is moved onto ``scan_in[3]``. The
-start of chain 1, its latch and its end, from ``release_1_0_1``:
+start of chain 1, its latch and its end, from ``release_1_1``:
 
 .. code-block:: text
 
@@ -344,7 +349,7 @@ The chain order changes with every layout run, so patterns are generated
 from the view of the database that is taped out.
 
 The shift of every chain was also simulated on a netlist written from the
-final DEF of ``release_1_0_1`` (``make check-scan-shift``). Each chain
+final DEF of ``release_1_1`` (``make check-scan-shift``). Each chain
 returned its ``scan_in`` stream at ``scan_out`` after 1,042 shifts (chains
 0 to 7) or 1,041 shifts and inverted (chains 8 to 15), as in the table
 above.
@@ -402,13 +407,13 @@ bit is kept. The tester polls BIST_STATUS until done is set. With the core
 idle at the request, it can instead wait 3,000 ``clk`` cycles and read
 once.
 
-In ``release_1_0_1`` the final netlist ran BIST once clean and once with a
+In ``release_1_1`` the final netlist ran BIST once clean and once with a
 stuck read bit planted in each macro (``make bist-table``). Done was not
 yet set at the capture 2,640 cycles after the request and was set at the
 one 2,940 cycles after it, in every run. Each planted fault set its own
 macro's flag and no other.
 
-.. list-table:: BIST on the final netlist, run ``release_1_0_1``
+.. list-table:: BIST on the final netlist, run ``release_1_1``
    :header-rows: 1
 
    * - planted fault

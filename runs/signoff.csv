@@ -3,16 +3,16 @@ towanda_lmc,bench_cycles,13903
 towanda_lmc,bench_latency_cycles,8
 towanda_lmc,bench_positions_per_cycle,3.723
 towanda_lmc,bench_small_block_positions_per_cycle,0.525
-towanda_lmc,cell_area_um2,13159.1
+towanda_lmc,cell_area_um2,13270.1
 towanda_lmc,core_area_um2,49367.4
 towanda_lmc,die_area_um2,51961.7
 towanda_lmc,excepted_endpoints,648
 towanda_lmc,exceptions,14
-towanda_lmc,hold_slack_ns,0.013694
+towanda_lmc,hold_slack_ns,0.013373
 towanda_lmc,max_delays_ns,11.5
 towanda_lmc,period_ns,1
-towanda_lmc,power_mw,115.471
-towanda_lmc,setup_slack_ns,0.088538
+towanda_lmc,power_mw,115.63
+towanda_lmc,setup_slack_ns,0.107767
 towanda_lmc,synth_cells,76513
 towanda_lmc,timed_endpoints,139320
-towanda_lmc,wire_length_um,698811
+towanda_lmc,wire_length_um,703224

@@ -9,13 +9,13 @@ a 1.0 GHz core clock, with full scan, March C- BIST and an IEEE 1149.1 TAP.
 
 ![Floorplan of the released database](runs/floorplan.png)
 
-The picture is the final database of `signoff_02`, which `release_1_0_1`
-rebuilt unchanged, 501.2 x 103.7 um, with
+The picture is the final database of `release_1_1`, 501.2 x 103.7 um, with
 each unit's cells in one colour: ingest green, level plane yellow (with its
 six macros), reverse pass cyan, forward pass magenta, packer red, output
 buffer and line buffer dark green (with their three macros), registers,
 TAP, BIST and resets purple, and the clock trunk blue along the north
-edge. `runs/layout.png` shows the routing.
+edge. `runs/layout.png` shows the routing, and `runs/spares.png` the 51
+spare clusters (green) over the registers (yellow).
 
 The specification is in `doc/plan.rst` (function, units, pipelines,
 clocking, test, floorplan), `doc/interface.rst` (ports, formats, registers,
@@ -26,48 +26,53 @@ cover them). `doc/integration.rst` is the note for chip integration and
 ## Status
 
 The RTL is frozen (see the plan's "RTL freeze"), with the post-freeze
-fixes of `synth_02` (reads past array ends, x sources). **Release 1.0.1 is
-commit `6cf23e1` (tag `v1.0.1`).** Its run `release_1_0_1` built the whole
-block from a clean checkout of that commit and ran the sign-off command in
-all four modes and then our own checks, the decoder-side check among them:
+fixes of `synth_02` (reads past array ends, x sources). **Release 1.1 is
+commit `981dfd9` (tag `v1.1`).** It adds 51 clusters of spare cells (765
+cells) for metal-only fixes to release 1.0.1, with no RTL change. Its run
+`release_1_1` built the whole block from a clean checkout of that commit
+and ran the sign-off command in all four modes and then our own checks:
 **SIGNOFF PASS, 28 checks passed, and every own check passed. The block is
-signed off.** `signoff/pending` is empty. Release 1.0 is commit `47ca17f`
-(`runs/release_1_0.rst`); it failed the clock-pin slew at TT, which the ECO
-stage now closes. A tag may not travel with every copy of the repository,
-so each release is named here by its commit.
+signed off.** `signoff/pending` is empty. The releases so far, by commit
+(a tag may not travel with every copy of the repository):
+
+| release | commit | tag | run | verdict |
+|---|---|---|---|---|
+| 1.1 | `981dfd9` | `v1.1` | `release_1_1` (`runs/release_1_1.rst`) | SIGNOFF PASS, every own check passes |
+| 1.0.1 | `6cf23e1` | `v1.0.1` | `release_1_0_1` (`runs/release_1_0_1.rst`) | SIGNOFF PASS, every own check passes |
+| 1.0 | `47ca17f` | `v1.0` | `release_1_0` (`runs/release_1_0.rst`) | SIGNOFF FAIL on clock-pin slew at TT, closed since by the ECO stage |
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, every mode, SS/TT/FF, 5% OCV | >= 0 ps | +88.5 ps (func and mbist, SS) | release_1_0_1, 6cf23e1 |
-| hold, every mode | >= 0 ps | +13.7 ps (FF); scan modes +32.1 ps SS, +13.7 ps FF | release_1_0_1, 6cf23e1 |
-| clock-pin slew at TT | <= 60 ps | 52.96 ps, no pin over | release_1_0_1, 6cf23e1 |
-| port registers against the mean clock arrival | 50 ps (`clk`), 100 ps (`s_axi_aclk`) | 11.9 ps, 11.6 ps (SS) | release_1_0_1, 6cf23e1 |
-| slew, capacitance, a buffer at every port | Liberty and SDC | 25 of 25 items, no unbuffered port | release_1_0_1, 6cf23e1 |
+| setup, every mode, SS/TT/FF, 5% OCV | >= 0 ps | +107.8 ps (func and mbist, SS) | release_1_1, 981dfd9 |
+| hold, every mode | >= 0 ps | +13.4 ps (FF); scan modes +35.8 ps SS, +13.4 ps FF | release_1_1, 981dfd9 |
+| clock-pin slew at TT | <= 60 ps | 53.92 ps, no pin over | release_1_1, 981dfd9 |
+| port registers against the mean clock arrival | 50 ps (`clk`), 100 ps (`s_axi_aclk`) | 5.4 ps, 9.3 ps (SS) | release_1_1, 981dfd9 |
+| slew, capacitance, a buffer at every port | Liberty and SDC | 25 of 25 items, no unbuffered port | release_1_1, 981dfd9 |
 | port budgets: quantizer, coder, AXI4-Lite, TAP | 450 ps, 400 ps, 1.0 ns, 8.0 ns | met with +134 ps or more of setup (flow extraction) | release_1_0 (`runs/place_06.rst`) |
-| static IR drop at the workload's power | <= 2.4% | VDD 0.76% (5.31 mV), VSS 0.89% (6.26 mV) | release_1_0_1, 6cf23e1 |
-| power, workload, TT | estimate | 115.5 mW | release_1_0_1, 6cf23e1 |
-| die area | <= 51,962 um2 | 51,962 um2 (501.174 x 103.680 um) | release_1_0_1, 6cf23e1 |
-| utilization against the freeze | 50% | 51.3% (standard cells 26.7% of the core) | release_1_0_1 (own check) |
-| SLVT share | <= 35% | 4.1% of the final netlist | release_1_0_1 (own check) |
-| scan chain lengths | within 1% | 1,041 to 1,042 flops, 3 lockup latches | release_1_0_1 (own check) |
-| scan shift through every chain | every chain | all 16 shift | release_1_0_1 (own check) |
-| BIST on the final netlist | all nine macros | all pass; each planted fault sets only its own flag | release_1_0_1 (own check) |
-| no control output unknown after reset | four-state | passes, RTL and synthesized netlist | release_1_0_1 (own check) |
-| hand-off views against the final database | 5 ps | Liberty within 0.83 ps (SS), 0.46 (FF), 0.47 (TT); SDC views equal their sources | release_1_0_1 (own check) |
-| sustained dense-level rate | >= 3.2 positions a cycle | 3.723 | release_1_0_1 (bench), 6cf23e1 |
-| read-to-buffer latency | <= 8 cycles | 8 | release_1_0_1 (bench), 6cf23e1 |
-| cells | <= 100,000 | 76,513 (synthesis) | release_1_0_1, 6cf23e1 |
-| coverage | 90% lines and branches | 98.17% / 96.00% | release_1_0_1, 6cf23e1 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | release_1_0_1, 6cf23e1 |
+| static IR drop at the workload's power | <= 2.4% | VDD 0.76% (5.32 mV), VSS 0.89% (6.25 mV) | release_1_1, 981dfd9 |
+| power, workload, TT | estimate | 115.6 mW | release_1_1, 981dfd9 |
+| die area | <= 51,962 um2 | 51,962 um2 (501.174 x 103.680 um) | release_1_1, 981dfd9 |
+| utilization against the freeze | 50% | 51.5% (standard cells 26.9% of the core) | release_1_1 (own check) |
+| SLVT share | <= 35% | 2.9% of the final netlist | release_1_1 (own check) |
+| scan chain lengths | within 1% | 1,041 to 1,042 flops, 3 lockup latches | release_1_1 (own check) |
+| scan shift through every chain | every chain | all 16 shift | release_1_1 (own check) |
+| BIST on the final netlist | all nine macros | all pass; each planted fault sets only its own flag | release_1_1 (own check) |
+| no control output unknown after reset | four-state | passes, RTL and synthesized netlist | release_1_1 (own check) |
+| hand-off views against the final database | 5 ps | Liberty within 0.86 ps (SS), 0.47 (FF), 0.49 (TT); SDC views equal their sources | release_1_1 (own check) |
+| sustained dense-level rate | >= 3.2 positions a cycle | 3.723 | release_1_1 (bench), 981dfd9 |
+| read-to-buffer latency | <= 8 cycles | 8 | release_1_1 (bench), 981dfd9 |
+| cells | <= 100,000 | 76,513 (synthesis) | release_1_1, 981dfd9 |
+| spare cells for metal-only fixes | about 1% of the cells, every register within 31.6 um of a cluster | 765 in 51 clusters, farthest register 31.2 um | release_1_1 (floorplan check on the final DEF) |
+| coverage | 90% lines and branches | 98.17% / 96.00% | release_1_1, 981dfd9 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | release_1_1, 981dfd9 |
 
-`release_1_0_1` is `make signoff` from a clean checkout of commit
-`6cf23e1` with an empty build folder, 160 minutes on this machine; its
-record is `runs/release_1_0_1.rst`, with the checksums of the hand-off views
-of that database. Every sign-off figure equals that of `signoff_02`
-(`08d8c70`, `runs/signoff_02.rst`), the first run that passed. `bench`
-figures are the sign-off command's bench check in that run. The figures on
-SRAM paths, the power and the drop rest on the SRAMs' typical-only views
-and stated powers, so they are estimates.
+`release_1_1` is `make signoff` from a clean checkout of commit `981dfd9`
+with an empty build folder, 160 minutes on this machine; its record is
+`runs/release_1_1.rst`, with a before-and-after table against release 1.0.1
+and the checksums of the hand-off views. `bench` figures are the sign-off
+command's bench check in that run. The figures on SRAM paths, the power and
+the drop rest on the SRAMs' typical-only views and stated powers, so they
+are estimates.
 
 ### Closed since the first full sign-off
 
@@ -96,6 +101,14 @@ and stated powers, so they are estimates.
 - The entries are now also read back by a decoder-side check of our own,
   which rebuilds every level and context of the nine cases
   (`runs/decode_01.rst`).
+- Release 1.0.1 (`runs/release_1_0_1.rst`): a clean-checkout run that
+  passes, with the decoder-side check in it; the flow no longer writes
+  insertion-delay and skew reports that mix two corners.
+- Spare cells (release 1.1): 51 clusters on a grid that the plan derives
+  from the reach of a metal-only fix, placed after global placement and
+  counted and measured by the floorplan check; `make views` lists them
+  (`build/views/towanda_lmc_spares.txt`), and the integration note says
+  how to use them.
 
 ### Open
 
@@ -150,6 +163,7 @@ Icarus Verilog are used as installed on the machine.
 | `make views` | the hand-off views: GDS, LEF abstract, Liberty at SS, FF and TT, final netlist, SPEF, SDC for each mode, the chain order and the spare inventory |
 | `make views-checksums` | a SHA-256 of every hand-off view |
 | `make spare-plan` | the reach of a metal-only fix and the spare grid it gives, as the plan quotes them |
+| `make spare-loss` | for each spare cluster, how many registers would be beyond reach without it |
 | `make signoff` | the whole build, the sign-off run and our own checks on the final database |
 | `make check-all` | our own checks alone |
 | `make check-faults` | each own check against its planted fault |
