@@ -122,6 +122,10 @@ are estimates.
 - The decoder-side check takes its scans and base-context offsets from the
   plan, not from the AV1 tables, and expects no `transform_type` symbol,
   which the plan leaves to the coder (`runs/decode_01.rst`).
+- No metal-only fix has been tried on the spares, so their reach rests on
+  Liberty slopes and the kit's wire RC. The grid covers the middle of the
+  strip twice over in part (21 of 51 clusters could each be lost,
+  `make spare-loss`), and a spare flop used in a fix is not scanned.
 - The router's timer counts inputs of one gate that carry one signal as
   switching together, and sign-off does not. A top timed that way finds
   some port paths up to 10.35 ps slower at SS than the Liberty views give
