@@ -48,7 +48,7 @@ signed off.** `signoff/pending` is empty. The releases so far, by commit
 | clock-pin slew at TT | <= 60 ps | 53.92 ps, no pin over | release_1_1, 981dfd9 |
 | port registers against the mean clock arrival | 50 ps (`clk`), 100 ps (`s_axi_aclk`) | 5.4 ps, 9.3 ps (SS) | release_1_1, 981dfd9 |
 | slew, capacitance, a buffer at every port | Liberty and SDC | 25 of 25 items, no unbuffered port | release_1_1, 981dfd9 |
-| port budgets: quantizer, coder, AXI4-Lite, TAP | 450 ps, 400 ps, 1.0 ns, 8.0 ns | met with +134 ps or more of setup (flow extraction) | release_1_0 (`runs/place_06.rst`) |
+| port budgets: quantizer, coder, AXI4-Lite, TAP | 450 ps, 400 ps, 1.0 ns, 8.0 ns | met with +121.1 ps or more of setup and +14.8 ps or more of hold at the ports (flow extraction, the finish stage's interface table) | release_1_1, 981dfd9 |
 | static IR drop at the workload's power | <= 2.4% | VDD 0.76% (5.32 mV), VSS 0.89% (6.25 mV) | release_1_1, 981dfd9 |
 | power, workload, TT | estimate | 115.6 mW | release_1_1, 981dfd9 |
 | die area | <= 51,962 um2 | 51,962 um2 (501.174 x 103.680 um) | release_1_1, 981dfd9 |
