@@ -180,5 +180,5 @@ equivalence of the synthesized netlist with the RTL and of the placed
 netlist with the synthesized one, the early sign-off on the placed DEF, and
 the floorplan check (with the spare counts and reach) and its planted
 faults. A clean-clone run of
-`.ci/run` on commit `6d674e6` passed in 25 minutes. `build/` should be a link
+`.ci/run` on commit `4274836` passed in 26 minutes. `build/` should be a link
 to a folder outside the checkout, and everything in it is rebuilt by make.
