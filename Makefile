@@ -16,6 +16,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include model/model.mk
+include eco/release_1_2/eco.mk
 
 .DEFAULT_GOAL := synth
 .PHONY: synth synth-lanes6 synth-lanes8 equiv equiv-place early bench ci ci-function ci-mutants signoff validate

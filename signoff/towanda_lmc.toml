@@ -1,81 +1,7 @@
-include = ["signoff/towanda_lmc.limits.toml", "signoff/towanda_lmc_bumps.toml"]
+include = ["signoff/towanda_lmc.limits.toml", "signoff/towanda_lmc_bumps.toml", "signoff/towanda_lmc_common.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/towanda_lmc.v"
 def = "build/final/towanda_lmc.def"
 gds = "build/final/towanda_lmc.gds"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/scan_shift.sdc"]
-
-[[mode]]
-name = "scan_capture"
-sdc = ["constraints/scan_capture.sdc"]
-
-# MACROS
-# Our models carry the stuck-at fault that the BIST tests plant. They read
-# the fault package, which comes first among the bench files.
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after the floorplan, so the RTL drives the scan outputs low"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_tap.bist_request*"]
-reason = "the BIST request is a level held by the TAP and synchronized into the core clock, which starts BIST on its rising edge"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_mbist.bist_done*", "u_mbist.bist_flags*"]
-reason = "BIST done and the fail flags hold still from the end of a run to the next start, and are synchronized into the test clock"
-
-[[crossing]]
-scheme = "static"
-from = ["u_tap.scan_mode*"]
-reason = "scan mode is set through the TAP before the tester starts the scan clocks and does not change while they run"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "s_axi_aresetn"]
-modes = ["func", "mbist"]
-reason = "each reset asserts asynchronously and is released through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "s_axi_aresetn"]
-modes = ["scan_shift", "scan_capture"]
-reason = "in the scan modes each synchronized reset is taken straight from its port through a mux, and the tester holds the port still through a pattern"
-
-[[crossing]]
-scheme = "other"
-from = ["tap_trst_n"]
-reason = "IEEE 1149.1 clears the TAP flops directly from TRST, which is released with TCK stopped"
-
-# STRUCTURE
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes between clock domains or between distant branches of the clock trunk"
