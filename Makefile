@@ -19,7 +19,7 @@ include model/model.mk
 include eco/release_1_2/eco.mk
 
 .DEFAULT_GOAL := synth
-.PHONY: synth synth-lanes6 synth-lanes8 equiv equiv-place early bench ci ci-function ci-mutants signoff validate
+.PHONY: synth synth-lanes6 synth-lanes8 equiv equiv-place early bench ci ci-function ci-mutants signoff-base validate
 
 # SYNTHESIS
 # The netlist for layout keeps the RTL's lane count. Trials with another
@@ -60,8 +60,9 @@ bench:
 	tb/run_bench.sh
 
 # The full run judges the final layout, and our own checks follow on the
-# same database even when the command fails.
-signoff: bumps-check $(NETLIST) $(FINAL_DIR)/towanda_lmc.def $(FINAL_DIR)/towanda_lmc.v $(FINAL_DIR)/towanda_lmc.gds
+# same database even when the command fails. This is release 1.1's database
+# on the base configuration; make signoff judges release 1.2.
+signoff-base: bumps-check $(NETLIST) $(FINAL_DIR)/towanda_lmc.def $(FINAL_DIR)/towanda_lmc.v $(FINAL_DIR)/towanda_lmc.gds
 	@mkdir -p build/signoff
 	@rm -f build/signoff/command_failed
 	$(SIGNOFF_RUN) --record || touch build/signoff/command_failed
@@ -69,20 +70,23 @@ signoff: bumps-check $(NETLIST) $(FINAL_DIR)/towanda_lmc.def $(FINAL_DIR)/towand
 	@test ! -e build/signoff/command_failed
 
 # CONTINUOUS INTEGRATION
-ci-function:
-	$(SIGNOFF_RUN) --only lock,design,bench,coverage --out build/signoff/ci_function
+# The RTL and bench of release 1.1 are frozen, so the function groups run on
+# release 1.2's patched copy under its own configuration. The base flow
+# through global placement, its equivalence and the early check stay.
+ci-function: $(R12_DIR)/design.json
+	$(SIGNOFF) run $(R12_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out build/signoff/ci_function
 
 # The sign-off command can start a bench script while another of its own
 # workers still holds it open for writing ("Text file busy"), a race in the
 # command and not a verdict. Such a run is repeated once, and any other
 # failure, or the same one twice, fails CI.
-ci-mutants:
+ci-mutants: $(R12_DIR)/design.json
 	@mkdir -p build/signoff
-	@$(SIGNOFF_RUN) --only mutants --out build/signoff/ci_mutants 2>&1 | tee build/signoff/ci_mutants.log; \
+	@$(SIGNOFF) run $(R12_CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/ci_mutants 2>&1 | tee build/signoff/ci_mutants.log; \
 	  status=$${PIPESTATUS[0]}; \
 	  if [ $$status -ne 0 ] && grep -q "Text file busy" build/signoff/ci_mutants.log; then \
 	    echo "mutants: the bench did not start (Text file busy), running again"; \
-	    $(SIGNOFF_RUN) --only mutants --out build/signoff/ci_mutants; \
+	    $(SIGNOFF) run $(R12_CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/ci_mutants; \
 	  else \
 	    exit $$status; \
 	  fi

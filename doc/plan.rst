@@ -622,3 +622,121 @@ Changes after the freeze, each with its report (``runs/synth_02.rst``):
   that equivalence finds no x in the RTL and treats none as a don't-care.
 - The RTL assertions wait for a completed reset, so a simulation from random
   register state does not fail them before reset has acted.
+
+ECO for release 1.2
+-------------------
+
+Release 1.2 changes the revision identifiers and adds the ``ERROR`` bit to
+``STATUS`` (interface note, registers and TAP). It is made as a metal-only
+change on release 1.1's final database. The RTL and bench of release 1.1
+stay frozen; the change to both is a patch in ``eco/release_1_2``, and the
+equivalence and RTL checks prove the changed netlist against the synthesis
+of the patched RTL and against the patched RTL.
+
+We derive the change against release 1.1's final netlist and not from the
+patched synthesis. A copy of the new synthesis's cones for the read data
+bits would take the whole read multiplexer and address decode, about 15
+gates a bit, more than the clusters within reach hold. Instead the existing
+decode and multiplexer nets are reused and only the terms that change are
+added:
+
+- ``ID`` bit 0 (1 to 0). The read data bit 0 is built inverted, so that any
+  term that is high clears it. The ID word's decode (``u_regs._0375_``) is
+  ORed into the term for an unknown address (``u_regs._0389_``, the
+  complement of the known-address net ``net3947``) as
+  NAND2(``net3947``, NOT ``u_regs._0375_``).
+- ``ID`` bit 1 (0 to 1). The ID word's decode is ORed into the multiplexer
+  term that feeds input C of ``u_regs._0968_`` (``u_regs._0413_``) by a NOR2
+  and an inverter.
+- ``STATUS`` bit 4. ``ERROR`` = ``errors[0] | errors[1] | errors[2]``,
+  taken from the three flops' outputs (QN of bits 0 and 1, and the inverted
+  bit 2, ``u_regs._0185_``), ANDed with the STATUS word's decode qualified
+  by a known address (NOR2 of ``u_regs._0389_`` and ``u_regs._0411_``), and
+  ORed into the read multiplexer's existing bit 4 term (``u_regs._0530_``)
+  ahead of the data flop's gate ``u_regs._0973_``.
+- ``IDCODE`` bits 28 and 29 (1 0 to 0 1). The capture term of IDCODE moves
+  from bit 28 to bit 29 by exchanging the two bits' gates: the AO221 that
+  has the capture input (``u_tap._289_``) now feeds ``dr_shift[29]`` and
+  the AO32 without one (``u_tap._263_``) feeds ``dr_shift[28]``, each with
+  the other bit's hold and shift data inputs. No gate is added.
+
+Cluster 8 is the only cluster within the reach of 31.6 um of every pin
+that the change joins (its nearest neighbours, clusters 5 and 11, are 41
+and 54 um from the farthest). It holds two NAND2, two NOR2 and two
+inverters, where the change needs two NAND2, three NOR2 and three
+inverters, so its AOI22 and OAI22 and its XOR2 take the remaining roles.
+The XOR2 is an inverter with its B input left on the tie-high net, and the
+OAI22 a NAND2 with its inputs paired. Distances are Manhattan, between
+the cells' origins in release 1.1's final DEF:
+
+.. list-table:: Gates of the change (cluster 8, at 73.5 to 76.3 um x 88.3 um)
+   :header-rows: 1
+
+   * - gate
+     - spare
+     - inputs
+     - output to
+     - farthest pin (um)
+   * - NOT ID word
+     - ``spare_c08_inv_0`` (INVx2)
+     - ``u_regs._0375_`` (AND3 ``u_regs._0817_``, 11.2)
+     - ``spare_c08_nand2_0``
+     - 11.2
+   * - ID bit 0 clear
+     - ``spare_c08_nand2_0`` (NAND2x2)
+     - ``net3947`` (``rebuffer3947``, 11.0), ``r12_id_word_n``
+     - ``u_regs._0971_`` B (8.9)
+     - 11.0
+   * - ID bit 1, NOR
+     - ``spare_c08_nor2_0`` (NOR2x2)
+     - ``u_regs._0413_`` (``u_regs._0855_``, 9.7), ``u_regs._0375_`` (13.3)
+     - ``spare_c08_inv_1``
+     - 13.3
+   * - ID bit 1, OR
+     - ``spare_c08_inv_1`` (INVx2)
+     - ``r12_rdata1_other_n``
+     - ``u_regs._0968_`` C (9.6)
+     - 9.6
+   * - ERRORS bits 0 and 1
+     - ``spare_c08_nand2_1`` (NAND2x2)
+     - ``u_regs._0037_`` (``errors[0]``, 25.3), ``u_regs._0038_`` (``errors[1]``, 22.6)
+     - ``spare_c08_aoi22_0``
+     - 25.3
+   * - STATUS word known
+     - ``spare_c08_nor2_1`` (NOR2x2)
+     - ``u_regs._0389_`` (``u_regs._0831_``, 10.7), ``u_regs._0411_`` (``u_regs._0853_``, 8.8)
+     - ``spare_c08_aoi22_0``
+     - 10.7
+   * - NOT ERROR read
+     - ``spare_c08_aoi22_0`` (AOI22x1)
+     - ``r12_errors_low``, ``r12_status_word`` (twice), ``u_regs._0185_`` (``u_regs._0627_``, 15.8)
+     - ``spare_c08_oai22_0``
+     - 15.8
+   * - NOT bit 4 term
+     - ``spare_c08_xor2_0`` (XOR2x2, B on ``spare_c08_hi``)
+     - ``u_regs._0530_`` (``u_regs._0972_``, 7.6)
+     - ``spare_c08_oai22_0``
+     - 7.6
+   * - bit 4 value
+     - ``spare_c08_oai22_0`` (OAI22x1, paired)
+     - ``r12_rdata4_other_n``, ``r12_error_read_n``
+     - ``u_regs._0973_`` A2 and A3 (6.0)
+     - 6.0
+
+Every distance is within the reach, the longest being the 25.3 um to the
+``errors[0]`` flop. Pins that are only reconnected: ``u_regs._0971_`` B,
+``u_regs._0968_`` C, ``u_regs._0973_`` A2 and A3, and in the TAP
+``dr_shift[28]`` D and ``dr_shift[29]`` D, ``u_tap._289_`` A1 and B1 and
+``u_tap._263_`` A1 and B1 (all within 3 um of each other). Nine spares
+are used, all of cluster 8; its two buffers, XNOR2 and flop remain, as do
+the other 50 clusters.
+
+The change touches 25 nets: nine new ones, the eleven whose pins are added
+or moved in the register slave (including the two tie nets of cluster 8),
+and five in the TAP. These are the only nets routed again, and the
+sign-off configuration of release 1.2 lists them as the only nets whose
+wires may differ from release 1.1's, with the goal of at most 25 rerouted
+nets. The router moves neighbouring wires and clock trunks to make way for
+new ones, so the changed nets are routed in a separate session in which
+every other net is special with its wires as special wires, and their new
+wiring is spliced into the edited database.

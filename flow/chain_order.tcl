@@ -16,7 +16,8 @@ if {[info exists ::env(DEF)]} {
   set source_name $::env(DEF)
 } else {
   read_db $build_dir/final/$design.odb
-  set source_name build/final/$design.odb
+  set parts [file split $build_dir]
+  set source_name [file join {*}[lrange $parts [lindex [lsearch -all -exact $parts build] end] end] final $design.odb]
 }
 set block [ord::get_db_block]
 

@@ -6,7 +6,8 @@ PNR_RUN ?= $(PNR)
 FLOORPLAN_DIR := build/floorplan
 PLACE_DIR := build/place
 FLOW_COMMON := flow/setup.tcl flow/config.tcl
-FLOW_ENV = NETLIST=$(abspath $(NETLIST)) BUILD_DIR=$(abspath build)
+BUILD_ROOT ?= build
+FLOW_ENV = NETLIST=$(abspath $(NETLIST)) BUILD_DIR=$(abspath $(BUILD_ROOT))
 
 # Each stage writes its own log and shows its end when it fails. A stage
 # counts as failed unless it wrote its database or report anew, because the

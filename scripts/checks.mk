@@ -1,6 +1,7 @@
-CHECK_DIR := build/checks
+CHECK_DIR ?= build/checks
 CHECK_DEF ?= $(PLACE_DIR)/towanda_lmc.def
 BIST_NETLIST ?= $(NETLIST)
+CHECK_RTL ?= rtl
 SLVT_DESIGN ?= $(firstword $(wildcard $(CHECK_DEF)) $(NETLIST))
 
 CHECKS := check-reset check-random-start check-bist-netlist bist-table check-slvt check-util check-chains \
@@ -13,7 +14,7 @@ CHECK_FAULTS := check-reset-fails check-random-start-fails check-bist-fails bist
 # RESET
 # The RTL runs first, so that a fault there is not blamed on synthesis.
 check-reset:
-	@scripts/check_sim.sh tests/reset_check_tb.sv rtl $(CHECK_DIR)/reset/rtl.log; rtl=$$?; \
+	@scripts/check_sim.sh tests/reset_check_tb.sv $(CHECK_RTL) $(CHECK_DIR)/reset/rtl.log; rtl=$$?; \
 	  scripts/check_sim.sh tests/reset_check_tb.sv $(NETLIST) $(CHECK_DIR)/reset/netlist.log; netlist=$$?; \
 	  test $$rtl -eq 0 -a $$netlist -eq 0
 
@@ -56,6 +57,7 @@ check-scan-shift-bench:
 # per seed, and every run must end in BENCH PASS with no assertion failed.
 # About half of the seeds start with an ingest count above 16.
 RANDOM_START_RTL ?= rtl
+RANDOM_START_TB ?= tb/towanda_lmc_tb.sv
 RANDOM_START_DIR ?= $(CHECK_DIR)/random_start
 RANDOM_START_TESTS := workload core_reset
 RANDOM_START_SEEDS := 1 2 3 4 5 6 7 8
@@ -68,7 +70,7 @@ check-random-start:
 	  --top-module towanda_lmc_tb -Mdir $(RANDOM_START_DIR)/obj -j 2 \
 	  tb/lmc_fault_pkg.sv $(patsubst rtl/%,$(RANDOM_START_RTL)/%,$(RTL)) \
 	  tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
-	  tb/cells/lmc_cell_models.v tb/towanda_lmc_tb.sv > $(RANDOM_START_DIR)/build.log 2>&1; \
+	  tb/cells/lmc_cell_models.v $(RANDOM_START_TB) > $(RANDOM_START_DIR)/build.log 2>&1; \
 	  test -x $(RANDOM_START_DIR)/obj/Vtowanda_lmc_tb || { echo "FAIL not run: bench build failed, see $(RANDOM_START_DIR)/build.log"; exit 1; }
 	@failed=0; \
 	for test in $(RANDOM_START_TESTS); do \
