@@ -8,9 +8,10 @@ def = "build/release_1_2/final/towanda_lmc.def"
 gds = "build/release_1_2/final/towanda_lmc.gds"
 
 # FROZEN
-# Release 1.2 is a metal-only change on release 1.1's final database.
+# Release 1.2 is a metal-only change on release 1.1's final database,
+# read as its DEF, since the sign-off tools cannot read the router's .odb.
 [frozen]
-start = "build/final/towanda_lmc.odb"
+start = "build/final/towanda_lmc.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 except = [

@@ -29,13 +29,16 @@ $(R12_DIR)/design.json: $(R12_PATCHES) $(R12_SOURCES)
 	@echo "patched copy in $(R12_SRC)"
 
 # SYNTHESIS OF THE PATCHED RTL
-# Equivalence holds the ECO's netlist to this one. It is not laid out.
+# Equivalence holds the ECO's netlist to this one. It is not laid out. The
+# second tree's own checks name it as NETLIST, and there the rule is left out.
+ifneq ($(NETLIST),$(R12_NETLIST))
 $(R12_NETLIST): $(R12_DIR)/design.json $(SYNTH_SCRIPT) $(SDC)
 	@mkdir -p $(dir $@)
 	@echo "synthesis of the patched RTL into $(dir $@)"
 	@cd $(R12_SRC) && $(SYNTH) $(abspath $(SYNTH_SCRIPT)) $(abspath $(dir $@)) < /dev/null > $(abspath $(dir $@))/synth.log 2>&1 \
 	  || { tail -40 $(dir $@)/synth.log; exit 1; }
 	@cat $(dir $@)/cells_by_unit.txt
+endif
 
 # ECO STAGES
 # The edit works on release 1.1's final database and writes a DEF in which
@@ -51,7 +54,7 @@ define run_r12
 	  && test -s $@ || { tail -40 $(R12_WORK)/$(1).log; rm -f $@; exit 1; }
 endef
 
-$(R12_WORK)/edited.def: $(R12_SCRIPTS)/edit.tcl $(FINAL_DIR)/towanda_lmc.odb
+$(R12_WORK)/edited.def: $(R12_SCRIPTS)/edit.tcl $(FINAL_DIR)/towanda_lmc.def
 	$(call run_r12,edit)
 
 $(R12_WORK)/routed.def: $(R12_SCRIPTS)/route_held.tcl $(R12_WORK)/edited.def
@@ -113,7 +116,7 @@ metal-eco-checks: metal-eco $(R12_NETLIST)
 R12_SIGNOFF_RUN = $(SIGNOFF) run $(R12_CONFIG) -j $(SIGNOFF_JOBS)
 
 .PHONY: signoff validate-1-2
-signoff: bumps-check $(R12_NETLIST) $(R12_DIR)/design.json metal-eco $(FINAL_DIR)/towanda_lmc.odb
+signoff: bumps-check $(R12_NETLIST) $(R12_DIR)/design.json metal-eco $(FINAL_DIR)/towanda_lmc.def
 	@mkdir -p $(R12_DIR)/signoff
 	@rm -f $(R12_DIR)/signoff/command_failed
 	$(R12_SIGNOFF_RUN) --record || touch $(R12_DIR)/signoff/command_failed
