@@ -100,14 +100,16 @@ layout-picture: runs/layout.png runs/floorplan.png runs/spares.png
 
 # HAND-OFF CHECKSUMS
 # A SHA-256 of every hand-off view, so that a release record can say which
-# files belong to it.
+# files belong to it. The GDS also gets one with its write dates zeroed, which
+# two builds of the same layout share.
 HANDOFF_VIEWS := final/towanda_lmc.gds views/towanda_lmc.lef \
   $(foreach corner,$(VIEW_CORNERS),views/towanda_lmc_$(corner).lib) final/towanda_lmc.v final/towanda_lmc.spef \
   $(foreach mode,$(VIEW_MODES),views/towanda_lmc_$(mode).sdc) views/towanda_lmc_chains.txt views/towanda_lmc_spares.txt
 
 .PHONY: views-checksums
 views-checksums: views
-	@cd build && sha256sum $(HANDOFF_VIEWS)
+	@cd $(BUILD_ROOT) && sha256sum $(HANDOFF_VIEWS)
+	@python3 scripts/gds_undated_sha256.py $(FINAL_DIR)/towanda_lmc.gds
 
 # SKEW ON SCAN LINKS
 # Shift-mode skew and hold slack of every chain link, grouped by where its

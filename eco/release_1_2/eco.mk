@@ -68,6 +68,9 @@ $(R12_WORK)/spliced.def: $(R12_SCRIPTS)/splice_def.py $(R12_WORK)/routed.def
 $(R12_DIR)/eco/towanda_lmc.odb: $(R12_SCRIPTS)/load_def.tcl $(R12_WORK)/spliced.def
 	$(call run_r12,load_def)
 
+# The second tree's own targets name it as FINAL_DIR, and there the base
+# rules stand in for these.
+ifneq ($(FINAL_DIR),$(R12_FINAL))
 $(R12_FINAL)/towanda_lmc.odb: flow/finish.tcl $(R12_DIR)/eco/towanda_lmc.odb
 	@mkdir -p $(R12_FINAL)
 	@rm -f $@
@@ -83,6 +86,7 @@ $(R12_FINAL)/towanda_lmc.gds: flow/gds.py $(R12_FINAL)/towanda_lmc.def
 	@echo "release 1.2, gds"
 	@DEF=$(abspath $(R12_FINAL)/towanda_lmc.def) GDS=$(abspath $@) \
 	  $(KLAYOUT_PYTHON) flow/gds.py > $(R12_FINAL)/gds.log 2>&1 || { tail -20 $(R12_FINAL)/gds.log; rm -f $@; exit 1; }
+endif
 
 # THE SECOND TREE
 # The views, the own checks and the pictures take the release 1.2 tree
