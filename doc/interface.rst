@@ -307,7 +307,7 @@ While ``s_axi_aresetn`` is low, ``s_axi_awready``, ``s_axi_wready``,
    * - 0x000
      - ``ID``
      - RO
-     - 0x544C_4D01
+     - 0x544C_4D01 (release 1.1), 0x544C_4D02 (release 1.2)
      - block identifier and version
    * - 0x004
      - ``CTRL``
@@ -323,7 +323,7 @@ While ``s_axi_aresetn`` is low, ``s_axi_awready``, ``s_axi_wready``,
      - ``STATUS``
      - RO
      - 
-     - 0 link up, 1 BIST pending, 2 BIST running, 3 core idle
+     - 0 link up, 1 BIST pending, 2 BIST running, 3 core idle, 4 ``ERROR``: an ``ERRORS`` bit is set (release 1.2, reads 0 in release 1.1)
    * - 0x010
      - ``ERRORS``
      - RW1C
@@ -370,6 +370,29 @@ Latency is counted from the cycle in which the level plane is read to the
 cycle in which the last entry of that word is in the output buffer's staging
 registers.
 
+Error flag
+~~~~~~~~~~
+
+In release 1.2, ``STATUS.ERROR`` is the OR of the three ``ERRORS`` bits,
+taken from the same flops with no register of its own. A ``STATUS`` read and
+an ``ERRORS`` read accepted at the same ``s_axi_aclk`` edge therefore always
+agree.
+
+- An error is in ``ERRORS`` two ``clk`` cycles after the block samples the
+  beat that caused it. ``ERROR`` rises in the same cycle, and reads of
+  either register return the error from the same ``s_axi_aclk`` edge on.
+- A write that clears the last set bit acts one ``clk`` cycle after it is
+  accepted. A read accepted together with that write still returns
+  ``ERROR`` set, and every read accepted at a later ``s_axi_aclk`` edge
+  returns 0. A read issued after the write response therefore sees the flag
+  clear.
+- A clear of one bit in the cycle in which the core sets another leaves the
+  other bit set, and ``ERROR`` stays 1 in every cycle.
+- ``rst_n`` alone clears ``ERRORS`` and ``ERROR`` at the third ``clk`` edge
+  after it falls, and both read 0 after the release until the next error.
+  ``s_axi_aresetn`` alone and ``tap_trst_n`` alone leave both as they were,
+  and the first read after either release returns them unchanged.
+
 Test access port
 ----------------
 
@@ -386,7 +409,7 @@ cleared by ``tap_trst_n`` directly, so its reset acts with TCK stopped.
      - data register
    * - IDCODE
      - 0001
-     - 32 bits: version 1, part number 0x7A4C, manufacturer 0, bit 0 set (0x17A4_C001)
+     - 32 bits: version 1 in release 1.1 (0x17A4_C001) and 2 in release 1.2 (0x27A4_C001), part number 0x7A4C, manufacturer 0, bit 0 set
    * - BIST_START
      - 0010
      - 1 bit: Update-DR sets the BIST request to the shifted bit, Capture-DR loads the request
