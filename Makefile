@@ -16,6 +16,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include model/model.mk
+include scripts/mask_xor.mk
 include eco/release_1_2/eco.mk
 
 .DEFAULT_GOAL := synth

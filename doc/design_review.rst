@@ -5,7 +5,9 @@ The plan was reviewed before design work by engineers who had no part in
 it, working from the requirements and the plan alone. Each row is a fault
 they showed with a concrete case. The fix is now part of the plan, and the
 last column names the bench run, assertion or layout run that covers it.
-The second table holds the cases of a later review of the same plan.
+The second table holds the cases of a later review of the same plan, and
+the third those of a review of the release 1.2 change (plan, ECO for
+release 1.2) before its script was written.
 
 .. list-table:: First review
    :header-rows: 1
@@ -121,3 +123,38 @@ The second table holds the cases of a later review of the same plan.
      - moderate
      - A pending request lowers ``q_link_up``. BIST starts only when the ingest, the three thirds, both passes and the output buffer are empty.
      - bench run bist (the link falls while the request is pending, and traffic is checked after BIST)
+
+.. list-table:: Release 1.2 change
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A view or own-check script that reads ``build/final`` reads release 1.1's database after the ECO, and its views then match release 1.1's checksums while claiming to be release 1.2's.
+     - serious
+     - The ECO writes a complete second build tree (``build/release_1_2``), and the views, the spare inventory, the chain view, the scan-skew check and every own check take the tree they are given.
+     - ``release_1_2``: the views of both trees with their checksums. The release 1.2 netlist, SPEF, GDS and spare inventory differ from release 1.1's, and release 1.1's rebuilt views keep their checksums.
+   * - E2
+     - The router moves neighbouring wires and clock trunks to make way for new ones, so after a plain incremental route far more nets than the change touches are rerouted, and a nets-rerouted goal set from the change alone fails.
+     - serious
+     - The changed nets are routed in a scratch session in which every other net is special, with its wires as special wires, and the new wiring is spliced into the edited database. The frozen table keeps every routing and via layer, with only the 25 changed nets excepted and a goal of at most 25 rerouted nets.
+     - ``release_1_2``: the frozen check (base layers, pins, ports, clock tree, every metal and via layer) and the goals on its figures
+   * - E3
+     - A copy of the patched synthesis's cones for the read data bits takes the whole read multiplexer and address decode, about 15 spare gates a bit, more than the two or three clusters within reach hold.
+     - serious
+     - The change is derived against release 1.1's final netlist, reusing its decode and multiplexer nets: nine spares of one cluster and an exchange of two TAP gates.
+     - ``release_1_2``: equivalence against the synthesis of the patched RTL and the RTL check against the patched RTL
+   * - E4
+     - A registered ``ERROR`` lags ``ERRORS`` by a cycle after a clear, so a ``STATUS`` read can show an error that an ``ERRORS`` read in the same cycle does not, and the register would need an unscanned spare flop.
+     - moderate
+     - ``ERROR`` is the OR of the three ``ERRORS`` flops, with no register of its own.
+     - the patched bench's ``regs`` run, which reads ``STATUS`` and ``ERRORS`` at each of 123 ``s_axi_aclk`` edges of one error schedule in four passes and requires bit 4 to equal the OR of ``ERRORS`` at every edge read (115), across sets, clears and each reset alone; it fails on release 1.1's RTL
+   * - E5
+     - CI takes 26 minutes already, so a second bench on the patched copy beside the base one overruns it.
+     - moderate
+     - In CI the function groups (lock, design, bench, coverage, mutants) run on the release 1.2 configuration in place of the base configuration's, whose RTL is frozen.
+     - the CI run of the release commit, whose time the README gives

@@ -114,18 +114,20 @@ metal-eco-checks: metal-eco $(R12_NETLIST)
 
 # SIGN-OFF OF RELEASE 1.2
 # make signoff judges the database that ships: release 1.1's database is
-# built, the ECO applied, the command run on the ECO's configuration, and
-# every own check run on the ECO's tree. make signoff-base judges release
-# 1.1's database on the base configuration.
+# built, the ECO applied, the command run on the ECO's configuration, every
+# own check run on the ECO's tree, and the masks of the two releases
+# compared. make signoff-base judges release 1.1's database on the base
+# configuration.
 R12_SIGNOFF_RUN = $(SIGNOFF) run $(R12_CONFIG) -j $(SIGNOFF_JOBS)
 
 .PHONY: signoff validate-1-2
-signoff: bumps-check $(R12_NETLIST) $(R12_DIR)/design.json metal-eco $(FINAL_DIR)/towanda_lmc.def
+signoff: bumps-check $(R12_NETLIST) $(R12_DIR)/design.json metal-eco $(FINAL_DIR)/towanda_lmc.def $(FINAL_DIR)/towanda_lmc.gds
 	@mkdir -p $(R12_DIR)/signoff
-	@rm -f $(R12_DIR)/signoff/command_failed
+	@rm -f $(R12_DIR)/signoff/command_failed $(R12_DIR)/signoff/checks_failed
 	$(R12_SIGNOFF_RUN) --record || touch $(R12_DIR)/signoff/command_failed
-	$(MAKE) metal-eco-checks
-	@test ! -e $(R12_DIR)/signoff/command_failed
+	$(MAKE) metal-eco-checks || touch $(R12_DIR)/signoff/checks_failed
+	$(MAKE) mask-xor
+	@test ! -e $(R12_DIR)/signoff/command_failed -a ! -e $(R12_DIR)/signoff/checks_failed
 
 validate-1-2:
 	$(SIGNOFF) validate $(R12_CONFIG)
