@@ -17,6 +17,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include model/model.mk
 include scripts/mask_xor.mk
+include scripts/measure.mk
 include eco/release_1_2/eco.mk
 
 .DEFAULT_GOAL := synth
