@@ -1,8 +1,9 @@
 CHECK_DIR ?= build/checks
 CHECK_DEF ?= $(PLACE_DIR)/towanda_lmc.def
-BIST_NETLIST ?= $(NETLIST)
+CHECK_NETLIST ?= $(NETLIST)
+BIST_NETLIST ?= $(CHECK_NETLIST)
 CHECK_RTL ?= rtl
-SLVT_DESIGN ?= $(firstword $(wildcard $(CHECK_DEF)) $(NETLIST))
+SLVT_DESIGN ?= $(firstword $(wildcard $(CHECK_DEF)) $(CHECK_NETLIST))
 
 CHECKS := check-reset check-random-start check-bist-netlist bist-table check-slvt check-util check-chains \
   check-scan-shift scan-skew check-views view-latency decode-check
@@ -15,7 +16,7 @@ CHECK_FAULTS := check-reset-fails check-random-start-fails check-bist-fails bist
 # The RTL runs first, so that a fault there is not blamed on synthesis.
 check-reset:
 	@scripts/check_sim.sh tests/reset_check_tb.sv $(CHECK_RTL) $(CHECK_DIR)/reset/rtl.log; rtl=$$?; \
-	  scripts/check_sim.sh tests/reset_check_tb.sv $(NETLIST) $(CHECK_DIR)/reset/netlist.log; netlist=$$?; \
+	  scripts/check_sim.sh tests/reset_check_tb.sv $(CHECK_NETLIST) $(CHECK_DIR)/reset/netlist.log; netlist=$$?; \
 	  test $$rtl -eq 0 -a $$netlist -eq 0
 
 # BIST

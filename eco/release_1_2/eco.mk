@@ -12,7 +12,8 @@ R12_PATCHES := $(wildcard $(R12_SCRIPTS)/*.patch)
 R12_SOURCES := $(RTL) $(wildcard tb/*.sv tb/*.sh tb/models/*.v tb/cells/*.v) design.json
 R12_NETLIST := $(R12_DIR)/synth/towanda_lmc.v
 R12_CONFIG := signoff/towanda_lmc_1_2.toml
-R12_ENV = ECO_WORK=$(abspath $(R12_WORK)) ECO_DIR=$(abspath $(R12_DIR)/eco) BASE_DB=$(abspath $(FINAL_DIR)/towanda_lmc.odb)
+BASE_FINAL := build/final
+R12_ENV = ECO_WORK=$(abspath $(R12_WORK)) ECO_DIR=$(abspath $(R12_DIR)/eco) BASE_DB=$(abspath $(BASE_FINAL)/towanda_lmc.odb)
 
 # PATCHED COPY
 # The copy keeps the design file as the synthesis reads it, from the copy's
@@ -29,16 +30,13 @@ $(R12_DIR)/design.json: $(R12_PATCHES) $(R12_SOURCES)
 	@echo "patched copy in $(R12_SRC)"
 
 # SYNTHESIS OF THE PATCHED RTL
-# Equivalence holds the ECO's netlist to this one. It is not laid out. The
-# second tree's own checks name it as NETLIST, and there the rule is left out.
-ifneq ($(NETLIST),$(R12_NETLIST))
+# Equivalence holds the ECO's netlist to this one. It is not laid out.
 $(R12_NETLIST): $(R12_DIR)/design.json $(SYNTH_SCRIPT) $(SDC)
 	@mkdir -p $(dir $@)
 	@echo "synthesis of the patched RTL into $(dir $@)"
 	@cd $(R12_SRC) && $(SYNTH) $(abspath $(SYNTH_SCRIPT)) $(abspath $(dir $@)) < /dev/null > $(abspath $(dir $@))/synth.log 2>&1 \
 	  || { tail -40 $(dir $@)/synth.log; exit 1; }
 	@cat $(dir $@)/cells_by_unit.txt
-endif
 
 # ECO STAGES
 # The edit works on release 1.1's final database and writes a DEF in which
@@ -54,7 +52,7 @@ define run_r12
 	  && test -s $@ || { tail -40 $(R12_WORK)/$(1).log; rm -f $@; exit 1; }
 endef
 
-$(R12_WORK)/edited.def: $(R12_SCRIPTS)/edit.tcl $(FINAL_DIR)/towanda_lmc.def
+$(R12_WORK)/edited.def: $(R12_SCRIPTS)/edit.tcl $(BASE_FINAL)/towanda_lmc.odb
 	$(call run_r12,edit)
 
 $(R12_WORK)/routed.def: $(R12_SCRIPTS)/route_held.tcl $(R12_WORK)/edited.def
@@ -90,12 +88,13 @@ endif
 
 # THE SECOND TREE
 # The views, the own checks and the pictures take the release 1.2 tree
-# through the base targets. Its database is built by the stages above, so
-# the base rules that would rebuild it are switched off with -o.
+# through the base targets, which then find its final database in place of
+# release 1.1's. The flow's own netlist stays release 1.1's, so no base
+# stage is remade for them; the checks that simulate the synthesized
+# netlist take the patched one.
 R12_MAKE = $(MAKE) --no-print-directory BUILD_ROOT=$(R12_DIR) FINAL_DIR=$(R12_FINAL) VIEWS_DIR=$(R12_DIR)/views \
-  CHECK_DIR=$(R12_DIR)/checks NETLIST=$(R12_NETLIST) CHECK_RTL=$(R12_SRC)/rtl RANDOM_START_RTL=$(R12_SRC)/rtl \
-  RANDOM_START_TB=$(R12_SRC)/tb/towanda_lmc_tb.sv CHECK_DEF=$(R12_FINAL)/towanda_lmc.def BIST_NETLIST=$(R12_FINAL)/towanda_lmc.v \
-  $(foreach file,odb def v spef gds,-o $(R12_FINAL)/towanda_lmc.$(file)) -o $(R12_NETLIST)
+  CHECK_DIR=$(R12_DIR)/checks CHECK_NETLIST=$(R12_NETLIST) CHECK_RTL=$(R12_SRC)/rtl RANDOM_START_RTL=$(R12_SRC)/rtl \
+  RANDOM_START_TB=$(R12_SRC)/tb/towanda_lmc_tb.sv CHECK_DEF=$(R12_FINAL)/towanda_lmc.def BIST_NETLIST=$(R12_FINAL)/towanda_lmc.v
 
 .PHONY: metal-eco-source metal-eco-synth metal-eco metal-eco-views metal-eco-checks metal-eco-checksums
 metal-eco-source: $(R12_DIR)/design.json
@@ -121,7 +120,7 @@ metal-eco-checks: metal-eco $(R12_NETLIST)
 R12_SIGNOFF_RUN = $(SIGNOFF) run $(R12_CONFIG) -j $(SIGNOFF_JOBS)
 
 .PHONY: signoff validate-1-2
-signoff: bumps-check $(R12_NETLIST) $(R12_DIR)/design.json metal-eco $(FINAL_DIR)/towanda_lmc.def $(FINAL_DIR)/towanda_lmc.gds
+signoff: bumps-check $(R12_NETLIST) $(R12_DIR)/design.json metal-eco $(BASE_FINAL)/towanda_lmc.def $(BASE_FINAL)/towanda_lmc.gds
 	@mkdir -p $(R12_DIR)/signoff
 	@rm -f $(R12_DIR)/signoff/command_failed $(R12_DIR)/signoff/checks_failed
 	$(R12_SIGNOFF_RUN) --record || touch $(R12_DIR)/signoff/command_failed
