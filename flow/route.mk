@@ -86,14 +86,16 @@ runs/layout.png: $(FINAL_DIR)/towanda_lmc.def flow/picture.tcl
 	ROUTED=1 DEF=$(abspath $(FINAL_DIR)/towanda_lmc.def) PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -exit flow/picture.tcl < /dev/null > $(FINAL_DIR)/picture.log 2>&1
 
-.PHONY: cts route eco final gds views chains-view-fails layout-picture
+.PHONY: cts route eco final gds tree-views chains-view-fails layout-picture
 cts: $(CTS_DIR)/towanda_lmc.odb
 route: $(ROUTE_DIR)/towanda_lmc.odb
 eco: $(ECO_DIR)/towanda_lmc.odb
 final: $(FINAL_DIR)/towanda_lmc.def $(FINAL_DIR)/towanda_lmc.v $(FINAL_DIR)/towanda_lmc.spef
 gds: $(FINAL_DIR)/towanda_lmc.gds
 # The kit has one set of extraction rules, so one SPEF serves every corner.
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/towanda_lmc_$(corner).lib) \
+# The views are those of the tree that FINAL_DIR and VIEWS_DIR name; make
+# views and make views-base choose the tree.
+tree-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/towanda_lmc_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/towanda_lmc_$(mode).sdc) $(VIEWS_DIR)/towanda_lmc.lef \
   $(VIEWS_DIR)/towanda_lmc_chains.txt $(VIEWS_DIR)/towanda_lmc_spares.txt $(FINAL_DIR)/towanda_lmc.gds $(FINAL_DIR)/towanda_lmc.v $(FINAL_DIR)/towanda_lmc.spef
 layout-picture: runs/layout.png runs/floorplan.png runs/spares.png
@@ -106,8 +108,8 @@ HANDOFF_VIEWS := final/towanda_lmc.gds views/towanda_lmc.lef \
   $(foreach corner,$(VIEW_CORNERS),views/towanda_lmc_$(corner).lib) final/towanda_lmc.v final/towanda_lmc.spef \
   $(foreach mode,$(VIEW_MODES),views/towanda_lmc_$(mode).sdc) views/towanda_lmc_chains.txt views/towanda_lmc_spares.txt
 
-.PHONY: views-checksums
-views-checksums: views
+.PHONY: tree-views-checksums
+tree-views-checksums: tree-views
 	@cd $(BUILD_ROOT) && sha256sum $(HANDOFF_VIEWS)
 	@python3 scripts/gds_undated_sha256.py $(FINAL_DIR)/towanda_lmc.gds
 

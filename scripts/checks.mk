@@ -196,7 +196,7 @@ STA_RUN = sta -no_init -no_splash -exit
 
 # The router and OpenSTA can end with status 0 after an error, so a step
 # passes only on its own PASS line.
-check-views: views
+check-views: tree-views
 	@mkdir -p $(VIEW_CHECK_DIR)
 	@failed=""; \
 	for corner in $(VIEW_CORNERS); do \

@@ -55,8 +55,11 @@ Targets
    * - ``make metal-eco``
      - the release 1.2 tree in ``build/release_1_2`` (``work``, ``eco``,
        ``final`` with GDS)
-   * - ``make metal-eco-views``, ``make metal-eco-checksums``
-     - the hand-off views of release 1.2 and their SHA-256
+   * - ``make views``, ``make views-checksums``
+     - the hand-off views of release 1.2, the release that ships, and their
+       SHA-256
+   * - ``make views-base``, ``make views-checksums-base``
+     - the same for release 1.1's database
    * - ``make metal-eco-checks``
      - every own check on the release 1.2 tree
    * - ``make signoff``

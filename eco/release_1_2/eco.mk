@@ -96,17 +96,24 @@ R12_MAKE = $(MAKE) --no-print-directory BUILD_ROOT=$(R12_DIR) FINAL_DIR=$(R12_FI
   CHECK_DIR=$(R12_DIR)/checks CHECK_NETLIST=$(R12_NETLIST) CHECK_RTL=$(R12_SRC)/rtl RANDOM_START_RTL=$(R12_SRC)/rtl \
   RANDOM_START_TB=$(R12_SRC)/tb/towanda_lmc_tb.sv CHECK_DEF=$(R12_FINAL)/towanda_lmc.def BIST_NETLIST=$(R12_FINAL)/towanda_lmc.v
 
-.PHONY: metal-eco-source metal-eco-synth metal-eco metal-eco-views metal-eco-checks metal-eco-checksums
+.PHONY: metal-eco-source metal-eco-synth metal-eco views views-checksums views-base views-checksums-base metal-eco-checks
 metal-eco-source: $(R12_DIR)/design.json
 metal-eco-synth: $(R12_NETLIST)
 metal-eco: $(R12_FINAL)/towanda_lmc.def $(R12_FINAL)/towanda_lmc.v $(R12_FINAL)/towanda_lmc.spef $(R12_FINAL)/towanda_lmc.gds
 	@cat $(R12_FINAL)/timing.rpt
 
-metal-eco-views: metal-eco
-	@$(R12_MAKE) views
+# HAND-OFF VIEWS
+# The views that ship are release 1.2's. Release 1.1's are kept buildable,
+# so that a record can show that its database still rebuilds bit for bit.
+views: metal-eco
+	@$(R12_MAKE) tree-views
 
-metal-eco-checksums: metal-eco
-	@$(R12_MAKE) views-checksums
+views-checksums: metal-eco
+	@$(R12_MAKE) tree-views-checksums
+
+views-base: tree-views
+
+views-checksums-base: tree-views-checksums
 
 metal-eco-checks: metal-eco $(R12_NETLIST)
 	@$(R12_MAKE) check-all
