@@ -43,6 +43,23 @@ if {[info exists ::env(UNITS)]} {
   select -type Inst -name *_DFF* -highlight 1
   select -type Inst -name spare_c* -highlight 0
   gui::clear_selections
+} elseif {[info exists ::env(ECO_NETS)]} {
+  # A metal fix: its nets and the spares it uses in two highlight colours
+  # over the cells, in the area around them.
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Layers/*" visible false
+  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  set handle [open $::env(ECO_NETS)]
+  foreach name [split [string trim [read $handle]] \n] {
+    select -type Net -name $name -highlight 0
+  }
+  close $handle
+  foreach name $::env(ECO_SPARES) {
+    select -type Inst -name $name -highlight 1
+  }
+  gui::clear_selections
 } elseif {[info exists ::env(ROUTED)]} {
   gui::set_display_controls "Layers/*" visible false
   foreach layer {M2 M3 M4 M5 M6 M7} {
@@ -61,5 +78,9 @@ if {[info exists ::env(UNITS)]} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
+set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+if {[info exists ::env(AREA)]} {
+  set area $::env(AREA)
+}
+save_image -area $area \
   -width [expr {[info exists ::env(ROUTED)] || [info exists ::env(UNITS)] || [info exists ::env(SPARES)] ? 1000 : 1600}] $::env(PICTURE)

@@ -137,3 +137,13 @@ signoff: bumps-check $(R12_NETLIST) $(R12_DIR)/design.json metal-eco $(BASE_FINA
 
 validate-1-2:
 	$(SIGNOFF) validate $(R12_CONFIG)
+
+# PICTURE
+# The change around cluster 8: the 25 changed nets and the nine spares.
+R12_SPARES := spare_c08_inv_0 spare_c08_inv_1 spare_c08_nand2_0 spare_c08_nand2_1 spare_c08_nor2_0 \
+  spare_c08_nor2_1 spare_c08_aoi22_0 spare_c08_oai22_0 spare_c08_xor2_0
+
+runs/eco_1_2.png: $(R12_FINAL)/towanda_lmc.def $(R12_WORK)/changed_nets.txt flow/picture.tcl
+	ECO_NETS=$(abspath $(R12_WORK)/changed_nets.txt) ECO_SPARES="$(R12_SPARES)" AREA="52 84 82 101" \
+	  DEF=$(abspath $(R12_FINAL)/towanda_lmc.def) PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -exit flow/picture.tcl < /dev/null > $(R12_FINAL)/eco_picture.log 2>&1
