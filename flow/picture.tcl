@@ -83,4 +83,4 @@ if {[info exists ::env(AREA)]} {
   set area $::env(AREA)
 }
 save_image -area $area \
-  -width [expr {[info exists ::env(ROUTED)] || [info exists ::env(UNITS)] || [info exists ::env(SPARES)] ? 1000 : 1600}] $::env(PICTURE)
+  -width [expr {[info exists ::env(ROUTED)] || [info exists ::env(UNITS)] || [info exists ::env(SPARES)] || [info exists ::env(ECO_NETS)] ? 1000 : 1600}] $::env(PICTURE)
