@@ -74,6 +74,7 @@ def main(argv):
         rows.append((f"worst setup, {mode}", lambda r, n, m=mode: worst(r, "setup", m, n)))
         rows.append((f"worst hold, {mode}", lambda r, n, m=mode: worst(r, "hold", m, n)))
     rows += [
+        ("clock-pin slew at TT", lambda r, n: f"{need(r, 'clock_slew_ps', n):.2f} ps"),
         ("DRC violations (stock markers)",
          lambda r, n: f"{int(need(r, 'drc_violations', n))} ({int(need(r, 'drc_stock_markers', n)):,})"),
         ("IR drop per rail", lambda r, n: rails(r, n)),
