@@ -8,18 +8,52 @@ what the chip needs to place, feed, clock, reset and time it. Ports and
 registers are in the interface note, and function, clocking and test in the
 design plan.
 
+Release 1.2 (commit ``df25798``, tag ``v1.2``) is a metal-only change of
+release 1.1 and is signed off on the database of run ``release_1_2``
+(``runs/release_1_2.rst``, which lists the checksums of the hand-off views
+of both releases). It reads version 2 in ``ID`` and in the TAP's IDCODE and
+adds ``STATUS.ERROR`` (interface note), built from nine spare cells of
+cluster 8 and an exchange of two TAP gates. Every cell, pin, macro, grid
+strap and bump of release 1.1 stands where it was, and only the metal and
+via masks M2 to M7 and V1 to V6 differ. Its flow extraction gives setup WNS
++97.1 ps at SS and hold WNS +13.4 ps at FF over all four modes, as release
+1.1's does.
+
 Release 1.1 (commit ``981dfd9``, tag ``v1.1``) is signed off on the
-database of run ``release_1_1`` (``runs/release_1_1.rst``, which also lists
-the checksums of its hand-off views), with a buffer on every switching port
-and 51 clusters of spare cells. Its flow extraction gives setup WNS
-+97.1 ps at SS and hold WNS +13.4 ps at FF over all four modes, and the
-sign-off figures are in its record. The spares came in after global
-placement, so the outline, the macros, the pins, the power grid and the
-bump sites are those of release 1.0.1 (``6cf23e1``, run
+database of run ``release_1_1`` (``runs/release_1_1.rst``), with a buffer
+on every switching port and 51 clusters of spare cells. The spares came in
+after global placement, so the outline, the macros, the pins, the power
+grid and the bump sites are those of release 1.0.1 (``6cf23e1``, run
 ``release_1_0_1``), which equals ``signoff_02`` and, but for six clock leaf
 buffers, ``release_1_0`` (``47ca17f``). Outline, pin, grid and bump
-figures marked with those runs therefore hold for release 1.1, while timing
-figures marked with them describe the earlier database.
+figures marked with those runs therefore hold for releases 1.1 and 1.2,
+while timing figures marked with them describe the earlier database.
+
+Telling the releases apart
+--------------------------
+
+Both releases have the same outline, pins, abstract and timing views within
+the view tolerance, so a chip can take either. Software and the tester tell
+them apart by the identifiers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read
+     - release 1.1
+     - release 1.2
+   * - ``ID`` (0x000)
+     - 0x544C_4D01
+     - 0x544C_4D02
+   * - TAP IDCODE
+     - 0x17A4_C001 (version 1)
+     - 0x27A4_C001 (version 2)
+   * - ``STATUS`` bit 4
+     - always 0
+     - ``ERROR``, the OR of the ``ERRORS`` bits
+
+Driver code that polls ``STATUS`` for errors must read ``ID`` first and
+fall back to reading ``ERRORS`` on release 1.1 parts.
 
 Outline and pins
 ----------------
@@ -285,8 +319,9 @@ between the two clocks or between branches of the trunk.
   still, and ``scan_en`` high to shift and low to capture.
 - ``scan_in[i]`` feeds the first flop of chain i and ``scan_out[i]`` is
   driven by the last. A chain of odd length comes out inverted.
-- ``tap_tdo`` changes on the falling edge of TCK. IDCODE reads 0x17A4_C001,
-  whose manufacturer field is zero and must be set for the chip.
+- ``tap_tdo`` changes on the falling edge of TCK. IDCODE reads 0x17A4_C001
+  on release 1.1 and 0x27A4_C001 on release 1.2, whose manufacturer field
+  is zero and must be set for the chip.
 - BIST runs March C- on all nine macros from the BIST_START instruction and
   reports done and nine fail flags through BIST_STATUS.
 
@@ -347,9 +382,38 @@ tie any input that the fix leaves unused. The spare flop already has its
 clock: a fix joins only its D and QN, and the new paths' setup and hold are
 then timed on the fixed layout, with spare buffers as delay where hold
 needs it. The spare flop is not in the chains, so a fix that uses it leaves
-that register out of scan test. No spare output drives anything today, the
-gates and tie nets are dont_touch in the flow, and the spares change no
-port timing.
+that register out of scan test. In release 1.1 no spare output drives
+anything, the gates and tie nets are dont_touch in the flow, and the spares
+change no port timing.
+
+Release 1.2 uses nine spares, all of cluster 8 (about x = 74 um, y = 88 um,
+beside the register slave): both inverters, both NAND2, both NOR2, the
+AOI22, the OAI22 and the XOR2. Their rows in the release 1.2 inventory end
+with ``used``. The rest stay tied and dont_touch:
+
+.. list-table:: Spares left in release 1.2
+   :header-rows: 1
+
+   * - kind
+     - left
+     - of
+   * - INVx2, NAND2x2, NOR2x2
+     - 100 each
+     - 102 each
+   * - AOI22x1, OAI22x1, XOR2x2
+     - 50 each
+     - 51 each
+   * - BUFx2
+     - 102
+     - 102
+   * - XNOR2x2, DFFHQNx1
+     - 51 each
+     - 51 each
+
+Cluster 8 keeps its two buffers, its XNOR2 and its flop, and every other
+cluster is complete. A later fix in the register slave has little left
+nearby: clusters 5 and 11 lie 41 and 54 um from the farthest pin of this
+change, beyond the plan's reach.
 
 Timing views
 ------------
@@ -415,26 +479,53 @@ The SDC views name internal pins and serve the block's own netlist. Their
 port delays refer to one register clock pin for each clock, which the
 constraints pick near the mean arrival of the wired tree:
 
-.. list-table:: Reference pins of the SDC views (``release_1_1``)
+.. list-table:: Reference pins of the SDC views at SS (``make reference-arrivals``)
    :header-rows: 1
 
-   * - clock
+   * - release
+     - clock
      - reference pin
-     - mean arrival at SS (ps)
-   * - ``clk``
-     - ``u_ingest.fifo_mem[10][45]$_DFFE_PP_/CLK``
-     - 285.6
-   * - ``s_axi_aclk``
+     - early / late arrival (ps)
+     - mean arrival (ps)
+     - midpoint less mean (ps)
+   * - 1.2
+     - ``clk``
+     - ``u_packer.record[0][15]$_DFFE_PP_/CLK``
+     - 264.1 / 307.2
+     - 285.7
+     - 0.00
+   * - 1.2
+     - ``s_axi_aclk``
      - ``u_regs.w_data[20]$_DFFE_PP_/CLK``
+     - 276.0 / 322.4
      - 298.0
-   * - ``tap_tck``
+     - +1.20
+   * - 1.2
+     - ``tap_tck``
      - ``u_tap.g_status[1].u_sync.meta$_DFF_P_/CLK``
+     - 51.2 / 61.3
      - 56.3
+     - 0.00
+   * - 1.1
+     - ``clk``
+     - ``u_ingest.fifo_mem[10][45]$_DFFE_PP_/CLK``
+     - 263.8 / 307.4
+     - 285.6
+     - 0.00
+   * - 1.1
+     - ``s_axi_aclk``, ``tap_tck``
+     - as release 1.2
+     - as release 1.2
+     - 298.0, 56.3
+     - +1.22, 0.00
 
-On the ``signoff_02`` database the ``s_axi_aclk`` reference pin lay 3.3 ps
-from the mean by the midpoint of early and late arrival. The arrivals of
-the release 1.1 pins were not measured for this note; the view check
-above holds every port figure of the views to the source constraints.
+The figures were measured on the final databases of both releases built
+from commit ``df25798`` (the release 1.1 database rebuilds bit for bit),
+with every mode's view naming the same pins. Release 1.2's mean clock
+arrival moved by 0.1 ps, so its views count ``clk`` port delays from
+another register near the mean. At TT and FF every reference pin lies
+within 1.5 ps of its clock's mean. The view check holds every port figure
+of the views to the source constraints.
 
 Known limits
 ------------
@@ -450,8 +541,13 @@ Known limits
   are estimates.
 - The Liberty views time the inputs of a gate one by one, as sign-off
   does. A top timer that counts inputs carrying one signal as switching
-  together will find some input paths slower than the views give, by up to
-  10.35 ps at SS on ``ac_ready`` setup (``runs/views_02.rst``).
+  together will find some input paths with less slack than the views give
+  (``make joint-inputs``). On release 1.2 at SS the largest differences are
+  15.20 ps on ``s_axi_araddr[0]`` setup, whose path runs through three
+  gates of the change with paired inputs, and 14.22 ps on
+  ``s_axi_wdata[31]`` hold (release 1.1: 14.21 ps on the same hold, 0.52 ps
+  on that setup). At TT they are 10.14 ps and at FF 7.84 ps. Output paths
+  do not differ.
 - One SPEF serves every corner, because the kit has one set of extraction
   rules. The fast view has no minimum wires and the slow view no maximum
   wires.

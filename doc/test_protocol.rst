@@ -15,6 +15,10 @@ puts a spare flop into the logic leaves that register out of scan. The
 chain and BIST figures below come from the database of release 1.1
 (commit ``981dfd9``), run ``release_1_1`` (``runs/release_1_1.rst``): its
 chain view, ``make bist-table`` and ``make check-scan-shift`` in that run.
+Release 1.2 (commit ``df25798``, run ``release_1_2``) changes metal only
+and no flop: its chain view equals release 1.1's line for line below the
+header, and on its final netlist BIST gives the same table and every chain
+shifts (the own checks of that run).
 
 Test access port
 ----------------
@@ -37,7 +41,7 @@ that period outside the block.
    * - IDCODE
      - 0001
      - 32 bits
-     - 0x17A4_C001
+     - 0x27A4_C001 (release 1.2), 0x17A4_C001 (release 1.1)
      -
    * - BIST_START
      - 0010
@@ -60,8 +64,10 @@ that period outside the block.
      - 0
      -
 
-IDCODE holds version 1, part number 0x7A4C and manufacturer 0, which chip
-integration sets. ``tap_trst_n`` low, or five TCK cycles with TMS high,
+IDCODE holds the version (2 from release 1.2 on, 1 before), part number
+0x7A4C and manufacturer 0, which chip integration sets. The tester tells the
+releases apart by the version field alone; scan, chains and BIST are the
+same in both. ``tap_trst_n`` low, or five TCK cycles with TMS high,
 puts the TAP in Test-Logic-Reset, selects IDCODE and clears both the BIST
 request and scan mode. The TAP's flops are cleared by ``tap_trst_n``
 directly, so the reset acts with TCK stopped.

@@ -9,7 +9,8 @@ a 1.0 GHz core clock, with full scan, March C- BIST and an IEEE 1149.1 TAP.
 
 ![Floorplan of the released database](runs/floorplan.png)
 
-The picture is the final database of `release_1_1`, 501.2 x 103.7 um, with
+The picture is the final database of `release_1_1`, whose cells release 1.2
+keeps in place, 501.2 x 103.7 um, with
 each unit's cells in one colour: ingest green, level plane yellow (with its
 six macros), reverse pass cyan, forward pass magenta, packer red, output
 buffer and line buffer dark green (with their three macros), registers,
@@ -25,54 +26,63 @@ cover them). `doc/integration.rst` is the note for chip integration and
 
 ## Status
 
-The RTL is frozen (see the plan's "RTL freeze"), with the post-freeze
-fixes of `synth_02` (reads past array ends, x sources). **Release 1.1 is
-commit `981dfd9` (tag `v1.1`).** It adds 51 clusters of spare cells (765
-cells) for metal-only fixes to release 1.0.1, with no RTL change. Its run
-`release_1_1` built the whole block from a clean checkout of that commit
-and ran the sign-off command in all four modes and then our own checks:
-**SIGNOFF PASS, 28 checks passed, and every own check passed. The block is
-signed off.** `signoff/pending` is empty. The releases so far, by commit
-(a tag may not travel with every copy of the repository):
+The RTL of release 1.1 is frozen (see the plan's "RTL freeze"), with the
+post-freeze fixes of `synth_02` (reads past array ends, x sources).
+**Release 1.2 is commit `df25798` (tag `v1.2`).** It reads version 2 in
+`ID` (0x544C_4D02) and in the TAP's IDCODE (0x27A4_C001) and adds
+`STATUS.ERROR`, the OR of the `ERRORS` flags, as a metal-only change on
+release 1.1's final database: nine spare cells of cluster 8 and an exchange
+of two TAP gates, 25 nets rerouted with every other wire held, no cell
+added, moved, resized or removed, and only the masks M2 to M7 and V1 to V6
+changed (`eco/release_1_2`, the plan's "ECO for release 1.2"). Its run
+`release_1_2` built release 1.1's database from a clean checkout of that
+commit, applied the ECO, ran the sign-off command on the ECO's
+configuration (`signoff/towanda_lmc_1_2.toml`, with the frozen check
+against release 1.1) in all four modes, and then our own checks on the
+ECO's database: **SIGNOFF PASS, 29 checks passed with the frozen check among them, every own check passed and the mask XOR lists metal and via masks only. Release 1.2 is signed off.** `signoff/pending` is empty. The releases so
+far, by commit (a tag may not travel with every copy of the repository):
 
 | release | commit | tag | run | verdict |
 |---|---|---|---|---|
+| 1.2 | `df25798` | `v1.2` | `release_1_2` (`runs/release_1_2.rst`) | SIGNOFF PASS, every own check passes, metal and via masks only |
 | 1.1 | `981dfd9` | `v1.1` | `release_1_1` (`runs/release_1_1.rst`) | SIGNOFF PASS, every own check passes |
 | 1.0.1 | `6cf23e1` | `v1.0.1` | `release_1_0_1` (`runs/release_1_0_1.rst`) | SIGNOFF PASS, every own check passes |
 | 1.0 | `47ca17f` | `v1.0` | `release_1_0` (`runs/release_1_0.rst`) | SIGNOFF FAIL on clock-pin slew at TT, closed since by the ECO stage |
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, every mode, SS/TT/FF, 5% OCV | >= 0 ps | +107.8 ps (func and mbist, SS) | release_1_1, 981dfd9 |
-| hold, every mode | >= 0 ps | +13.4 ps (FF); scan modes +35.8 ps SS, +13.4 ps FF | release_1_1, 981dfd9 |
-| clock-pin slew at TT | <= 60 ps | 53.92 ps, no pin over | release_1_1, 981dfd9 |
-| port registers against the mean clock arrival | 50 ps (`clk`), 100 ps (`s_axi_aclk`) | 5.4 ps, 9.3 ps (SS) | release_1_1, 981dfd9 |
-| slew, capacitance, a buffer at every port | Liberty and SDC | 25 of 25 items, no unbuffered port | release_1_1, 981dfd9 |
-| port budgets: quantizer, coder, AXI4-Lite, TAP | 450 ps, 400 ps, 1.0 ns, 8.0 ns | met with +121.1 ps or more of setup and +14.8 ps or more of hold at the ports (flow extraction, the finish stage's interface table) | release_1_1, 981dfd9 |
-| static IR drop at the workload's power | <= 2.4% | VDD 0.76% (5.32 mV), VSS 0.89% (6.25 mV) | release_1_1, 981dfd9 |
-| power, workload, TT | estimate | 115.6 mW | release_1_1, 981dfd9 |
-| die area | <= 51,962 um2 | 51,962 um2 (501.174 x 103.680 um) | release_1_1, 981dfd9 |
-| utilization against the freeze | 50% | 51.5% (standard cells 26.9% of the core) | release_1_1 (own check) |
-| SLVT share | <= 35% | 2.9% of the final netlist | release_1_1 (own check) |
-| scan chain lengths | within 1% | 1,041 to 1,042 flops, 3 lockup latches | release_1_1 (own check) |
-| scan shift through every chain | every chain | all 16 shift | release_1_1 (own check) |
-| BIST on the final netlist | all nine macros | all pass; each planted fault sets only its own flag | release_1_1 (own check) |
-| no control output unknown after reset | four-state | passes, RTL and synthesized netlist | release_1_1 (own check) |
-| hand-off views against the final database | 5 ps | Liberty within 0.86 ps (SS), 0.47 (FF), 0.49 (TT); SDC views equal their sources | release_1_1 (own check) |
-| sustained dense-level rate | >= 3.2 positions a cycle | 3.723 | release_1_1 (bench), 981dfd9 |
-| read-to-buffer latency | <= 8 cycles | 8 | release_1_1 (bench), 981dfd9 |
-| cells | <= 100,000 | 76,513 (synthesis) | release_1_1, 981dfd9 |
-| spare cells for metal-only fixes | about 1% of the cells, every register within 31.6 um of a cluster | 765 in 51 clusters, farthest register 31.2 um | release_1_1 (floorplan check on the final DEF) |
-| coverage | 90% lines and branches | 98.17% / 96.00% | release_1_1, 981dfd9 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | release_1_1, 981dfd9 |
+| setup, every mode, SS/TT/FF, 5% OCV | >= 0 ps | +107.8 ps (func and mbist, SS) | release_1_2, df25798 |
+| hold, every mode | >= 0 ps | +13.4 ps (FF); scan modes +35.8 ps SS, +13.4 ps FF | release_1_2, df25798 |
+| clock-pin slew at TT | <= 60 ps | 53.92 ps, no pin over | release_1_2, df25798 |
+| port registers against the mean clock arrival | 50 ps (`clk`), 100 ps (`s_axi_aclk`) | 4.9 ps, 9.3 ps (SS) | release_1_2, df25798 |
+| slew, capacitance, a buffer at every port | Liberty and SDC | 25 of 25 items, no unbuffered port | release_1_2, df25798 |
+| port budgets: quantizer, coder, AXI4-Lite, TAP | 450 ps, 400 ps, 1.0 ns, 8.0 ns | met with +120.5 ps or more of setup and +14.8 ps or more of hold at the ports (flow extraction, the finish stage's interface table) | release_1_2, df25798 |
+| static IR drop at the workload's power | <= 2.4% | VDD 0.76% (5.32 mV), VSS 0.89% (6.25 mV) | release_1_2, df25798 |
+| power, workload, TT | estimate | 115.6 mW | release_1_2, df25798 |
+| die area | <= 51,962 um2 | 51,962 um2 (501.174 x 103.680 um) | release_1_2, df25798 |
+| metal-only change against release 1.1 | no cell added, removed, moved or resized; at most 25 nets rerouted; base layers, pins, outline, ports and clock tree unchanged | 0, 0, 0, 0 cells; 25 nets; every frozen item unchanged; masks M2 to M7 and V1 to V6 alone differ | release_1_2 (frozen check, mask XOR) |
+| utilization against the freeze | 50% | 51.5% (standard cells 26.9% of the core) | release_1_2 (own check) |
+| SLVT share | <= 35% | 2.9% of the final netlist | release_1_2 (own check) |
+| scan chain lengths | within 1% | 1,041 to 1,042 flops, 3 lockup latches | release_1_2 (own check) |
+| scan shift through every chain | every chain | all 16 shift | release_1_2 (own check) |
+| BIST on the final netlist | all nine macros | all pass; each planted fault sets only its own flag | release_1_2 (own check) |
+| no control output unknown after reset | four-state | passes, RTL and synthesized netlist | release_1_2 (own check) |
+| hand-off views against the final database | 5 ps | Liberty within 0.86 ps (SS), 0.47 (FF), 0.50 (TT); SDC views equal their sources | release_1_2 (own check) |
+| sustained dense-level rate | >= 3.2 positions a cycle | 3.723 | release_1_2 (bench), df25798 |
+| read-to-buffer latency | <= 8 cycles | 8 | release_1_2 (bench), df25798 |
+| cells | <= 100,000 | 76,610 (synthesis of the patched RTL) | release_1_2, df25798 |
+| spare cells for metal-only fixes | about 1% of the cells, every register within 31.6 um of a cluster | 765 in 51 clusters, 9 used by release 1.2 (farthest pin of the change 25.3 um from its spare) | release_1_1 (floorplan check), release_1_2 |
+| coverage | 90% lines and branches | 98.17% / 96.00% | release_1_2, df25798 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | release_1_2, df25798 |
 
-`release_1_1` is `make signoff` from a clean checkout of commit `981dfd9`
-with an empty build folder, 160 minutes on this machine; its record is
-`runs/release_1_1.rst`, with a before-and-after table against release 1.0.1
-and the checksums of the hand-off views. `bench` figures are the sign-off
-command's bench check in that run. The figures on SRAM paths, the power and
-the drop rest on the SRAMs' typical-only views and stated powers, so they
-are estimates.
+`release_1_2` is `make signoff` from a clean checkout of commit `df25798`
+with an empty build folder, 163 minutes on this machine; its record is
+`runs/release_1_2.rst`, with a before-and-after table against release 1.1,
+the changed masks and the checksums of the hand-off views of both releases.
+Release 1.1's database rebuilds from that commit bit for bit. `bench`
+figures are the sign-off command's bench check in that run, on the patched
+RTL and bench. The figures on SRAM paths, the power and the drop rest on
+the SRAMs' typical-only views and stated powers, so they are estimates.
 
 ### Closed since the first full sign-off
 
@@ -107,8 +117,12 @@ are estimates.
 - Spare cells (release 1.1): 51 clusters on a grid that the plan derives
   from the reach of a metal-only fix, placed after global placement and
   counted and measured by the floorplan check; `make views` lists them
-  (`build/views/towanda_lmc_spares.txt`), and the integration note says
-  how to use them.
+  (`build/release_1_2/views/towanda_lmc_spares.txt`), and the integration
+  note says how to use them.
+- A first metal-only fix on the spares (release 1.2): the plan's reach held
+  (the farthest pin of the change is 25.3 um from its spare), the changed
+  nets were routed with every other wire held, and the frozen check proves
+  that nothing else moved.
 
 ### Open
 
@@ -122,14 +136,19 @@ are estimates.
 - The decoder-side check takes its scans and base-context offsets from the
   plan, not from the AV1 tables, and expects no `transform_type` symbol,
   which the plan leaves to the coder (`runs/decode_01.rst`).
-- No metal-only fix has been tried on the spares, so their reach rests on
-  Liberty slopes and the kit's wire RC. The grid covers the middle of the
-  strip twice over in part (21 of 51 clusters could each be lost,
-  `make spare-loss`), and a spare flop used in a fix is not scanned.
+- The spare grid covers the middle of the strip twice over in part (21 of
+  51 clusters could each be lost, `make spare-loss`), and a spare flop used
+  in a fix is not scanned. Release 1.2 used nine of cluster 8's fifteen
+  cells, so a later fix in the register slave has only its buffers, XNOR2
+  and flop within reach.
 - The router's timer counts inputs of one gate that carry one signal as
   switching together, and sign-off does not. A top timed that way finds
-  some port paths up to 10.35 ps slower at SS than the Liberty views give
-  (`runs/views_02.rst`).
+  some input paths up to 15.20 ps shorter of slack at SS than the Liberty
+  views give (`s_axi_araddr[0]` setup, through three gates of the change
+  with paired inputs; `make joint-inputs`).
+- The release 1.2 database is read back from DEF after the held-wire
+  route, so its LEF abstract lists the two supply pins first where release
+  1.1's lists them last; pins and shapes are the same.
 
 ## Layout of the repository
 
@@ -141,8 +160,9 @@ are estimates.
 | `tests/` | our own check benches and their inputs (`tests/cases/`) |
 | `constraints/` | one SDC per mode, sharing one file by clock and interface |
 | `flow/` | floorplan, scan, power grid, placement with the spare cells, clock tree, routing, ECO, GDS and view scripts |
+| `eco/` | metal-only changes after a release: `eco/release_1_2` holds the RTL and bench patches of release 1.2 and the scripts that make it on release 1.1's database |
 | `scripts/` | our own checks of the targets that the sign-off command does not measure |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.1 and of release 1.2, the locked limits and the pending list |
 | `tools/` | everything that names our synthesis, layout, simulation and equivalence tools |
 | `runs/` | the table of runs, a record of each run that decided something, and the pictures |
 
@@ -164,21 +184,27 @@ Icarus Verilog are used as installed on the machine.
 | `make synth` | synthesis at the slow corner into `build/synth` |
 | `make place` | floorplan, scan swap, pins, power grid, placement and chain stitching |
 | `make final gds` | clock tree, routing, ECO, final database and GDS |
-| `make views` | the hand-off views: GDS, LEF abstract, Liberty at SS, FF and TT, final netlist, SPEF, SDC for each mode, the chain order and the spare inventory |
-| `make views-checksums` | a SHA-256 of every hand-off view |
+| `make views` | the hand-off views of release 1.2: GDS, LEF abstract, Liberty at SS, FF and TT, final netlist, SPEF, SDC for each mode, the chain order and the spare inventory |
+| `make views-checksums` | a SHA-256 of every hand-off view of release 1.2 (`-base` for release 1.1's, and `make views-base` for its views) |
 | `make spare-plan` | the reach of a metal-only fix and the spare grid it gives, as the plan quotes them |
 | `make spare-loss` | for each spare cluster, how many registers would be beyond reach without it |
-| `make signoff` | the whole build, the sign-off run and our own checks on the final database |
-| `make check-all` | our own checks alone |
+| `make metal-eco` | release 1.1's database and the release 1.2 ECO on it, into `build/release_1_2` |
+| `make signoff` | the whole build with the ECO, the sign-off run on release 1.2's configuration, our own checks on its database and the mask XOR of the two releases |
+| `make signoff-base` | the sign-off run and our own checks on release 1.1's database |
+| `make metal-eco-checks` | our own checks on the release 1.2 database |
+| `make mask-xor` | the layer-by-layer XOR of the two releases' GDS, which fails on any change outside metal and via |
+| `make reference-arrivals`, `make joint-inputs` | the SDC views' reference-pin arrivals, and the port paths under a joint-input timer, for the tree that `FINAL_DIR` and `VIEWS_DIR` name |
+| `make check-all` | our own checks alone, on release 1.1's database unless given another tree |
 | `make check-faults` | each own check against its planted fault |
 | `make decode-check` | the decoder-side reading of every case's entries |
 
 `make ci` runs the sign-off command's lock, design, bench and coverage
-checks and the mutants, the decoder-side check with its planted faults,
+checks and the mutants on release 1.2's patched RTL and bench (release
+1.1's are frozen), the decoder-side check with its planted faults,
 synthesis, the flow through placement, the
 equivalence of the synthesized netlist with the RTL and of the placed
 netlist with the synthesized one, the early sign-off on the placed DEF, and
 the floorplan check (with the spare counts and reach) and its planted
 faults. A clean-clone run of
-`.ci/run` on commit `4274836` passed in 26 minutes. `build/` should be a link
+`.ci/run` on commit `68b9db8` passed in 27 minutes, beside a sign-off run. `build/` should be a link
 to a folder outside the checkout, and everything in it is rebuilt by make.
