@@ -149,6 +149,13 @@ the SRAMs' typical-only views and stated powers, so they are estimates.
 - The release 1.2 database is read back from DEF after the held-wire
   route, so its LEF abstract lists the two supply pins first where release
   1.1's lists them last; pins and shapes are the same.
+- The sign-off DRC runs the deck on 113 of the die's 561 windows; two of
+  them cover part of the release 1.2 change, and cluster 8 lies in none.
+  The router found no violation on the 25 rerouted nets with every other
+  wire held as a fixed shape.
+- The `rtl` check proves all but two of its 51,698 compare points
+  (`u_fwd_pass.above_positive[1]`, `left_negative[1]`) and rests those two
+  on 20,000 random cycles, on both releases' databases.
 
 ## Layout of the repository
 
@@ -206,5 +213,5 @@ equivalence of the synthesized netlist with the RTL and of the placed
 netlist with the synthesized one, the early sign-off on the placed DEF, and
 the floorplan check (with the spare counts and reach) and its planted
 faults. A clean-clone run of
-`.ci/run` on commit `68b9db8` passed in 27 minutes, beside a sign-off run. `build/` should be a link
+`.ci/run` on commit `d034e0d` passed in 30 minutes (empty HOME and environment, beside a sign-off run). `build/` should be a link
 to a folder outside the checkout, and everything in it is rebuilt by make.
