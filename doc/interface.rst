@@ -307,7 +307,7 @@ While ``s_axi_aresetn`` is low, ``s_axi_awready``, ``s_axi_wready``,
    * - 0x000
      - ``ID``
      - RO
-     - 0x544C_4D01 (release 1.1), 0x544C_4D02 (release 1.2)
+     - 0x544C_4D03 (release 1.3), 0x544C_4D02 (release 1.2), 0x544C_4D01 (release 1.1)
      - block identifier and version
    * - 0x004
      - ``CTRL``
@@ -323,7 +323,7 @@ While ``s_axi_aresetn`` is low, ``s_axi_awready``, ``s_axi_wready``,
      - ``STATUS``
      - RO
      - 
-     - 0 link up, 1 BIST pending, 2 BIST running, 3 core idle, 4 ``ERROR``: an ``ERRORS`` bit is set (release 1.2, reads 0 in release 1.1)
+     - 0 link up, 1 BIST pending, 2 BIST running, 3 core idle, 4 ``ERROR``: an ``ERRORS`` bit is set (from release 1.2 on, reads 0 in release 1.1)
    * - 0x010
      - ``ERRORS``
      - RW1C
@@ -373,7 +373,7 @@ registers.
 Error flag
 ~~~~~~~~~~
 
-In release 1.2, ``STATUS.ERROR`` is the OR of the three ``ERRORS`` bits,
+From release 1.2 on, ``STATUS.ERROR`` is the OR of the three ``ERRORS`` bits,
 taken from the same flops with no register of its own. A ``STATUS`` read and
 an ``ERRORS`` read accepted at the same ``s_axi_aclk`` edge therefore always
 agree.
@@ -409,7 +409,7 @@ cleared by ``tap_trst_n`` directly, so its reset acts with TCK stopped.
      - data register
    * - IDCODE
      - 0001
-     - 32 bits: version 1 in release 1.1 (0x17A4_C001) and 2 in release 1.2 (0x27A4_C001), part number 0x7A4C, manufacturer 0, bit 0 set
+     - 32 bits: version 3 in release 1.3 (0x37A4_C001), 2 in release 1.2 (0x27A4_C001) and 1 in release 1.1 (0x17A4_C001), part number 0x7A4C, manufacturer 0, bit 0 set
    * - BIST_START
      - 0010
      - 1 bit: Update-DR sets the BIST request to the shifted bit, Capture-DR loads the request

@@ -48,7 +48,7 @@ module lmc_regs (
   localparam [9:0] ADDR_LAT_MAX  = 10'h006;
   localparam [9:0] ADDR_BLOCKS   = 10'h007;
 
-  localparam [31:0] ID_VALUE = 32'h544C_4D01;
+  localparam [31:0] ID_VALUE = 32'h544C_4D03;
   localparam [1:0]  OKAY     = 2'b00;
   localparam [1:0]  SLVERR   = 2'b10;
 
@@ -215,7 +215,7 @@ module lmc_regs (
       ADDR_ID:       read_value = ID_VALUE;
       ADDR_CTRL:     read_value = {31'd0, ctrl_drain};
       ADDR_SCRATCH:  read_value = scratch;
-      ADDR_STATUS:   read_value = {28'd0, status};
+      ADDR_STATUS:   read_value = {27'd0, |errors, status};
       ADDR_ERRORS:   read_value = {29'd0, errors};
       ADDR_SB_COUNT: read_value = sb_status;
       ADDR_LAT_MAX:  read_value = {28'd0, lat_max};

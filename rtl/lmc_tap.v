@@ -34,7 +34,7 @@ module lmc_tap (
   localparam [3:0] IR_SCAN_MODE   = 4'b0100;
   localparam [3:0] IR_CAPTURE     = 4'b0101;
 
-  localparam [31:0] IDCODE_VALUE = 32'h17A4_C001;
+  localparam [31:0] IDCODE_VALUE = 32'h37A4_C001;
 
   // CONTROLLER
   reg [3:0] state;

@@ -433,7 +433,7 @@ module tb_ctrl;
 
     // ----------------------------------------------------------------------
     // REGISTER MAP
-    expect_read(12'h000, 32'h544C_4D01, 2'd0, "ID");
+    expect_read(12'h000, 32'h544C_4D03, 2'd0, "ID");
     expect_read(12'h004, 32'd0, 2'd0, "CTRL after reset");
     expect_read(12'h008, 32'd0, 2'd0, "SCRATCH after reset");
     expect_read(12'h010, 32'd0, 2'd0, "ERRORS after reset");
@@ -460,7 +460,7 @@ module tb_ctrl;
     expect_write(12'h004, 32'h0, 4'hF, 2'd0, "CTRL clear");
 
     expect_write(12'h000, 32'hFFFF_FFFF, 4'hF, 2'd0, "write to ID");
-    expect_read(12'h000, 32'h544C_4D01, 2'd0, "ID after write");
+    expect_read(12'h000, 32'h544C_4D03, 2'd0, "ID after write");
     expect_write(12'h01C, 32'hFFFF_FFFF, 4'hF, 2'd0, "write to BLOCKS");
     expect_read(12'h01C, 32'd0, 2'd0, "BLOCKS after write");
 
@@ -650,7 +650,7 @@ module tb_ctrl;
     // IDCODE from the first TCK edge
     tap_idle(1);
     tap_shift_dr(32, 32'd0);
-    check(dr_out[31:0] == 32'h17A4_C001, $sformatf("IDCODE read 0x%08h", dr_out[31:0]));
+    check(dr_out[31:0] == 32'h37A4_C001, $sformatf("IDCODE read 0x%08h", dr_out[31:0]));
 
     // Capture-IR and BYPASS
     tap_shift_ir_capture(4'b1111, ir_out);
