@@ -18,10 +18,9 @@ include scripts/checks.mk
 include model/model.mk
 include scripts/mask_xor.mk
 include scripts/measure.mk
-include eco/release_1_2/eco.mk
 
 .DEFAULT_GOAL := synth
-.PHONY: synth synth-lanes6 synth-lanes8 equiv equiv-place early bench ci ci-function ci-mutants signoff-base validate
+.PHONY: synth synth-lanes6 synth-lanes8 equiv equiv-place early bench ci ci-function-groups ci-flow ci-place-checks ci-function ci-mutants signoff views views-checksums validate
 
 # SYNTHESIS
 # The netlist for layout keeps the RTL's lane count. Trials with another
@@ -62,39 +61,55 @@ bench:
 	tb/run_bench.sh
 
 # The full run judges the final layout, and our own checks follow on the
-# same database even when the command fails. This is release 1.1's database
-# on the base configuration; make signoff judges release 1.2.
-signoff-base: bumps-check $(NETLIST) $(FINAL_DIR)/towanda_lmc.def $(FINAL_DIR)/towanda_lmc.v $(FINAL_DIR)/towanda_lmc.gds
+# same database even when the command fails.
+signoff: bumps-check $(NETLIST) $(FINAL_DIR)/towanda_lmc.def $(FINAL_DIR)/towanda_lmc.v $(FINAL_DIR)/towanda_lmc.gds
 	@mkdir -p build/signoff
 	@rm -f build/signoff/command_failed
 	$(SIGNOFF_RUN) --record || touch build/signoff/command_failed
 	$(MAKE) check-all CHECK_DEF=$(FINAL_DIR)/towanda_lmc.def BIST_NETLIST=$(FINAL_DIR)/towanda_lmc.v
 	@test ! -e build/signoff/command_failed
 
+# HAND-OFF VIEWS
+views: tree-views
+
+views-checksums: tree-views-checksums
+
 # CONTINUOUS INTEGRATION
-# The RTL and bench of release 1.1 are frozen, so the function groups run on
-# release 1.2's patched copy under its own configuration. The base flow
-# through global placement, its equivalence and the early check stay.
-ci-function: $(R12_DIR)/design.json
-	$(SIGNOFF) run $(R12_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out build/signoff/ci_function
+# The function groups and the flow through placement run side by side, and
+# the early check, the equivalence and the floorplan check side by side on
+# the placed database. Output is kept line by line.
+CI_JOBS ?= 6
+
+ci:
+	$(MAKE) --no-print-directory -j 2 -Oline ci-function-groups ci-flow SIGNOFF_JOBS=$(CI_JOBS)
+
+ci-function-groups:
+	$(MAKE) --no-print-directory ci-function ci-mutants decode-check decode-check-fails
+
+ci-flow:
+	$(MAKE) --no-print-directory synth place
+	$(MAKE) --no-print-directory -j 3 -Oline early equiv-place ci-place-checks
+
+ci-place-checks:
+	$(MAKE) --no-print-directory place-check place-check-fails
+
+ci-function:
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage --out build/signoff/ci_function
 
 # The sign-off command can start a bench script while another of its own
 # workers still holds it open for writing ("Text file busy"), a race in the
 # command and not a verdict. Such a run is repeated once, and any other
 # failure, or the same one twice, fails CI.
-ci-mutants: $(R12_DIR)/design.json
+ci-mutants:
 	@mkdir -p build/signoff
-	@$(SIGNOFF) run $(R12_CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/ci_mutants 2>&1 | tee build/signoff/ci_mutants.log; \
+	@$(SIGNOFF_RUN) --only mutants --out build/signoff/ci_mutants 2>&1 | tee build/signoff/ci_mutants.log; \
 	  status=$${PIPESTATUS[0]}; \
 	  if [ $$status -ne 0 ] && grep -q "Text file busy" build/signoff/ci_mutants.log; then \
 	    echo "mutants: the bench did not start (Text file busy), running again"; \
-	    $(SIGNOFF) run $(R12_CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/ci_mutants; \
+	    $(SIGNOFF_RUN) --only mutants --out build/signoff/ci_mutants; \
 	  else \
 	    exit $$status; \
 	  fi
-
-ci: ci-function ci-mutants
-	$(MAKE) decode-check decode-check-fails synth place equiv-place early place-check place-check-fails
 
 # POWER SOURCES
 # The bump sources follow the outline, so the committed copy is compared

@@ -93,8 +93,7 @@ eco: $(ECO_DIR)/towanda_lmc.odb
 final: $(FINAL_DIR)/towanda_lmc.def $(FINAL_DIR)/towanda_lmc.v $(FINAL_DIR)/towanda_lmc.spef
 gds: $(FINAL_DIR)/towanda_lmc.gds
 # The kit has one set of extraction rules, so one SPEF serves every corner.
-# The views are those of the tree that FINAL_DIR and VIEWS_DIR name; make
-# views and make views-base choose the tree.
+# The views are those of the tree that FINAL_DIR and VIEWS_DIR name.
 tree-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/towanda_lmc_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/towanda_lmc_$(mode).sdc) $(VIEWS_DIR)/towanda_lmc.lef \
   $(VIEWS_DIR)/towanda_lmc_chains.txt $(VIEWS_DIR)/towanda_lmc_spares.txt $(FINAL_DIR)/towanda_lmc.gds $(FINAL_DIR)/towanda_lmc.v $(FINAL_DIR)/towanda_lmc.spef

@@ -1,6 +1,8 @@
+# A metal-only change is compared with the GDS it was made on, both named
+# on the command line (make mask-xor BASE_GDS=... ECO_GDS=...).
 BASE_GDS ?= build/final/towanda_lmc.gds
-ECO_GDS ?= build/release_1_2/final/towanda_lmc.gds
-MASK_XOR_TABLE ?= build/release_1_2/mask_xor.txt
+ECO_GDS ?=
+MASK_XOR_TABLE ?= build/mask_xor/mask_xor.txt
 MASK_XOR_DIR := build/mask_xor
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 MASK_XOR = timeout 1800 $(KLAYOUT_PYTHON) scripts/mask_xor.py --threads 4
@@ -9,6 +11,7 @@ MASK_XOR = timeout 1800 $(KLAYOUT_PYTHON) scripts/mask_xor.py --threads 4
 
 # MASK XOR
 mask-xor:
+	@test -n "$(ECO_GDS)" || { echo "FAIL not run: no ECO_GDS given"; exit 1; }
 	@mkdir -p $(dir $(MASK_XOR_TABLE))
 	@$(MASK_XOR) --table $(MASK_XOR_TABLE) $(BASE_GDS) $(ECO_GDS) \
 	  || { test $$? -ne 124 || echo "FAIL not run: mask XOR stopped after 30 min"; exit 1; }
