@@ -12,9 +12,13 @@ set_routing_layers -signal M2-$signal_top_layer -clock M2-$signal_top_layer
 # CHANNEL DENSITY
 # The level plane's channels carry both pin faces of a pair, and a channel
 # filled to the global density overflowed its horizontal tracks at global
-# route. Each gap between two macros of a group is held to half density.
+# route. Each gap between two macros of a group is held to half density,
+# from the macros' foot up to the core's north edge, since the channel's
+# nets turn into the north band at its mouth and a full mouth overflowed
+# there by a track.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set core_top [[$block getCoreArea] yMax]
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -27,8 +31,7 @@ foreach left [lrange $macro_boxes 0 end-1] right [lrange $macro_boxes 1 end] {
   set gap [expr {([lindex $right 0] - [lindex $left 2]) / double($dbu)}]
   if {$gap > 2.0 && $gap <= $plane_channel + 1.0} {
     set bottom [expr {max([lindex $left 1], [lindex $right 1])}]
-    set top [expr {min([lindex $left 3], [lindex $right 3])}]
-    set blockage [odb::dbBlockage_create $block [lindex $left 2] $bottom [lindex $right 0] $top]
+    set blockage [odb::dbBlockage_create $block [lindex $left 2] $bottom [lindex $right 0] $core_top]
     $blockage setSoft
     $blockage setMaxDensity $channel_density
   }

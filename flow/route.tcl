@@ -49,6 +49,12 @@ proc route_globally {report} {
 route_globally $build_dir/route/congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
+# The repairs' edits are routed incrementally on the clean route. A full
+# route after them sent other nets round the new buffers and left one edge
+# over in the north band above the level plane. Without -allow_congestion
+# the incremental update stops the stage on any overflow it cannot remove,
+# and the report is read as after a full route.
+global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 5 -skip_pin_swap
@@ -57,7 +63,12 @@ buffer_remaining_ports
 detailed_placement
 check_placement -verbose
 check_port_buffers
-route_globally $build_dir/route/congestion_repaired.rpt
+set repaired_report $build_dir/route/congestion_repaired.rpt
+file delete $repaired_report
+global_route -end_incremental -congestion_report_file $repaired_report
+if {[count_violations $repaired_report] > $route_overflow_limit} {
+  error "repaired global route overflows, see $repaired_report"
+}
 estimate_parasitics -global_routing
 report_modes
 
