@@ -7,7 +7,10 @@ they showed with a concrete case. The fix is now part of the plan, and the
 last column names the bench run, assertion or layout run that covers it.
 The second table holds the cases of a later review of the same plan, and
 the third those of a review of the release 1.2 change (plan, ECO for
-release 1.2) before its script was written.
+release 1.2) before its script was written. The fourth holds the cases of
+a review of the release 1.3 power-recovery plan. Its fixes are part of the
+release 1.3 work, and apart from P1 the runs that will cover them belong to
+the power work, which has not started; the last column names them.
 
 .. list-table:: First review
    :header-rows: 1
@@ -158,3 +161,38 @@ release 1.2) before its script was written.
      - moderate
      - In CI the function groups (lock, design, bench, coverage, mutants) run on the release 1.2 configuration in place of the base configuration's, whose RTL is frozen.
      - the CI run of the release commit, whose time the README gives
+
+.. list-table:: Release 1.3 power recovery
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Release 1.3 kept version 2, but its new placement gives a new chain order. A tester reads 0x27A4_C001 from a 1.3 die, loads the 1.2 chain view and every chain miscompares.
+     - serious
+     - Version 3 (``ID`` 0x544C_4D03, IDCODE 0x37A4_C001) in the RTL and bench before the bench is held, and a table of releases in the test protocol with each release's version, commit and chain view checksum.
+     - bench runs ``regs`` (``ID`` after a register reset) and ``tap`` (IDCODE after ``tap_trst_n``) with the new values, in the sign-off command's bench check in CI; the test protocol's table of releases, whose release 1.3 row is filled by the release run
+   * - P2
+     - A BIST collar gate enabled by ``bist_bus[0]`` never loads the cleared operation at the end of BIST, so the macro stays steered to BIST and the traffic after BIST misses it. Enabled by ``bist_q[0]`` it never opens for the start and ``bist_fault`` reads no flag.
+     - serious
+     - The collars stay ungated or are gated by ``bist_bus[0] | bist_q[0]``.
+     - to be shown by the power work's runs: bench runs ``bist`` and ``bist_fault`` on the gated RTL, and BIST on its final netlist (own check)
+   * - P3
+     - Eight of the nine macro enables are combinational (level plane without its input stage, output buffer write valid or read request), and a gate at its tap sees the clock early. The clock-gate setup at SS is 55 to 70 ps. The input stage would add a cycle to a latency already at its bound of 8.
+     - moderate
+     - Gating checks are reported at the final places in every mode and corner, and an enable that fails is formed a cycle earlier.
+     - to be shown by the power work's sign-off run (gating slack in every mode). The enables' setup slack at SS today is in ``runs/power_01.rst``
+   * - P4
+     - ``ICGx1`` gives about 220 ps slew at TT into the 25 fF macro clock pin (limit 60 ps), and the clock-tree stage detaches every macro clock pin and joins it to the register tree, which would bypass the gate.
+     - moderate
+     - A clock gate and a clock buffer for each macro, and the macros stay on their gated nets in the clock tree.
+     - to be shown by the power work's sign-off run (clock-pin slew at TT, equivalence of the final and synthesized netlists) and an own count of the macros behind a gate
+   * - P5
+     - The SRAM saving was understated (-10 to -14 mW against about -20 mW recomputed), so the plan's low end (102.6 mW) missed its own goal, and macro leakage was counted twice.
+     - moderate
+     - Estimates recomputed (90 to 93 mW in all), and the goal of 100.0 mW stays.
+     - the power split of the start point (``runs/power_01.rst``), and the power work's record, with the split before and after

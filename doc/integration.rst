@@ -55,6 +55,10 @@ them apart by the identifiers:
 Driver code that polls ``STATUS`` for errors must read ``ID`` first and
 fall back to reading ``ERRORS`` on release 1.1 parts.
 
+Release 1.3, a power-recovery revision that is not released yet, will
+read 0x544C_4D03 in ``ID`` and 0x37A4_C001 in IDCODE (version 3), with
+``STATUS.ERROR`` as in release 1.2. It has a new placement and new chains.
+
 Outline and pins
 ----------------
 
@@ -320,8 +324,10 @@ between the two clocks or between branches of the trunk.
 - ``scan_in[i]`` feeds the first flop of chain i and ``scan_out[i]`` is
   driven by the last. A chain of odd length comes out inverted.
 - ``tap_tdo`` changes on the falling edge of TCK. IDCODE reads 0x17A4_C001
-  on release 1.1 and 0x27A4_C001 on release 1.2, whose manufacturer field
-  is zero and must be set for the chip.
+  on release 1.1 and 0x27A4_C001 on release 1.2 (0x37A4_C001 on release
+  1.3), whose manufacturer field is zero and must be set for the chip. The
+  tester picks the chain view by the version field (test protocol,
+  "Releases").
 - BIST runs March C- on all nine macros from the BIST_START instruction and
   reports done and nine fail flags through BIST_STATUS.
 

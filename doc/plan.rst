@@ -622,6 +622,12 @@ Changes after the freeze, each with its report (``runs/synth_02.rst``):
   that equivalence finds no x in the RTL and treats none as a don't-care.
 - The RTL assertions wait for a completed reset, so a simulation from random
   register state does not fail them before reset has acted.
+- Release 1.2's change (``STATUS.ERROR`` and version 2, below) was made
+  as a metal-only fix with its RTL and bench as patches. For release 1.3,
+  an all-layer revision, both patches are part of ``rtl/`` and ``tb/``.
+- Release 1.3 reads version 3 (``ID`` 0x544C_4D03, IDCODE 0x37A4_C001),
+  because its new placement gives new scan chains and the tester picks the
+  chain view by the version field (test protocol, "Releases").
 
 ECO for release 1.2
 -------------------
@@ -629,9 +635,10 @@ ECO for release 1.2
 Release 1.2 changes the revision identifiers and adds the ``ERROR`` bit to
 ``STATUS`` (interface note, registers and TAP). It is made as a metal-only
 change on release 1.1's final database. The RTL and bench of release 1.1
-stay frozen; the change to both is a patch in ``eco/release_1_2``, and the
-equivalence and RTL checks prove the changed netlist against the synthesis
-of the patched RTL and against the patched RTL.
+stayed frozen, and the change to both was a patch in ``eco/release_1_2``
+at commit ``df25798``, which builds release 1.2. The equivalence and RTL
+checks proved the changed netlist against the synthesis of the patched RTL
+and against the patched RTL.
 
 We derive the change against release 1.1's final netlist and not from the
 patched synthesis. A copy of the new synthesis's cones for the read data

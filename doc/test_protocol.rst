@@ -19,6 +19,56 @@ Release 1.2 (commit ``df25798``, run ``release_1_2``) changes metal only
 and no flop: its chain view equals release 1.1's line for line below the
 header, and on its final netlist BIST gives the same table and every chain
 shifts (the own checks of that run).
+Release 1.3 is built by the whole flow and gets chains of its own. Its
+table replaces these at its release.
+
+Releases
+--------
+
+Each all-layer revision has a new placement and therefore new chains, and
+it reads a new version in IDCODE and in the ``ID`` register. The tester
+reads IDCODE after ``tap_trst_n`` and loads the chain view of the release
+that the version field names. A chain view of the wrong release
+miscompares on every chain. The checksum is the SHA-256 of the chain view
+(``towanda_lmc_chains.txt``, written by ``make views``) in the release's
+own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - version (IDCODE)
+     - ``ID``
+     - commit
+     - chain view SHA-256
+     - run
+   * - 1.3
+     - 3 (0x37A4_C001)
+     - 0x544C_4D03
+     - at release
+     - at release
+     - at release
+   * - 1.2
+     - 2 (0x27A4_C001)
+     - 0x544C_4D02
+     - ``df25798``
+     - ``21c4e72dd90b1fddb8086eff3b2b40fd7eabe7731fc2ce25bc8cc6028549d950``
+     - ``release_1_2``
+   * - 1.1
+     - 1 (0x17A4_C001)
+     - 0x544C_4D01
+     - ``981dfd9``
+     - ``54de9fe0a65260bce17268c3559e2b70fad190cbe088db33c20c9ea3db6772a5``
+     - ``release_1_1``
+
+Release 1.2 is a metal-only change of release 1.1 and moves no flop, so its
+chain view equals release 1.1's below the header line. Release 1.0.1
+(``6cf23e1``, run ``release_1_0_1``, chain view SHA-256
+``74decbe9d1177e84a5a4863376056fc89d1549642548f73c0747dad5bf124b32``)
+also reads version 1 but has other link inverters and one lockup latch in
+another place, so the version field cannot tell it from release 1.1. A
+version 1 die is tested with release 1.1's view only when it is known to
+come from release 1.1.
 
 Test access port
 ----------------
@@ -41,7 +91,7 @@ that period outside the block.
    * - IDCODE
      - 0001
      - 32 bits
-     - 0x27A4_C001 (release 1.2), 0x17A4_C001 (release 1.1)
+     - 0x37A4_C001 (release 1.3), 0x27A4_C001 (release 1.2), 0x17A4_C001 (release 1.1)
      -
    * - BIST_START
      - 0010
@@ -64,10 +114,10 @@ that period outside the block.
      - 0
      -
 
-IDCODE holds the version (2 from release 1.2 on, 1 before), part number
-0x7A4C and manufacturer 0, which chip integration sets. The tester tells the
-releases apart by the version field alone; scan, chains and BIST are the
-same in both. ``tap_trst_n`` low, or five TCK cycles with TMS high,
+IDCODE holds the version (bits 31 to 28), part number 0x7A4C and
+manufacturer 0, which chip integration sets. The tester reads IDCODE first
+and picks the chain view by the version field (see "Releases" below).
+``tap_trst_n`` low, or five TCK cycles with TMS high,
 puts the TAP in Test-Logic-Reset, selects IDCODE and clears both the BIST
 request and scan mode. The TAP's flops are cleared by ``tap_trst_n``
 directly, so the reset acts with TCK stopped.
