@@ -1,4 +1,4 @@
-lassign $argv out_dir lanes
+lassign $argv out_dir lanes gating
 file mkdir $out_dir
 set_thread_count 4
 
@@ -14,8 +14,12 @@ read_liberty [list $kit_lib/fakeram_256x128.lib $kit_lib/fakeram_256x64.lib]
 
 # Small-fin cells stay out, as the platform keeps them out. Scan flops come
 # in at the scan step, so every flop must have a scan twin, which DFFHQx4 and
-# DFFLQx4 lack. No clock gate is inferred, so the RTL's ICGx1 cells stand alone.
+# DFFLQx4 lack. No clock gate is inferred, so the RTL's ICGx1 cells stand alone,
+# except in a gating trial, which layout never reads.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*}
+if {$gating eq "gating"} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+}
 
 # The register records pair flops with the RTL by name for the equivalence
 # and sign-off checks.
