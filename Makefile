@@ -18,9 +18,10 @@ include scripts/checks.mk
 include model/model.mk
 include scripts/mask_xor.mk
 include scripts/measure.mk
+include scripts/power.mk
 
 .DEFAULT_GOAL := synth
-.PHONY: synth synth-lanes6 synth-lanes8 equiv equiv-place early bench ci ci-function-groups ci-flow ci-place-checks ci-function ci-mutants signoff views views-checksums validate
+.PHONY: synth synth-lanes6 synth-lanes8 synth-gating equiv equiv-place early bench ci ci-function-groups ci-flow ci-place-checks ci-function ci-mutants signoff views views-checksums validate
 
 # SYNTHESIS
 # The netlist for layout keeps the RTL's lane count. Trials with another
@@ -28,7 +29,7 @@ include scripts/measure.mk
 define synthesize
 	@mkdir -p $(1)
 	@echo "synthesis into $(1)"
-	@$(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) < /dev/null > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }
+	@$(SYNTH) $(SYNTH_SCRIPT) $(1) "$(2)" $(3) < /dev/null > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }
 	@cat $(1)/cells_by_unit.txt $(1)/wns.txt
 endef
 
@@ -38,9 +39,16 @@ $(NETLIST): $(SYNTH_SCRIPT) $(RTL) $(SDC) design.json
 build/synth_lanes%/towanda_lmc.v: $(SYNTH_SCRIPT) $(RTL) $(SDC) design.json
 	$(call synthesize,build/synth_lanes$*,$*)
 
+# A trial with clock gates inferred on every enable of 8 bits or more, for
+# the count of register bits behind them.
+build/synth_gating/towanda_lmc.v: $(SYNTH_SCRIPT) $(RTL) $(SDC) design.json
+	$(call synthesize,build/synth_gating,,gating)
+
 synth: $(NETLIST)
 synth-lanes6: build/synth_lanes6/towanda_lmc.v
 synth-lanes8: build/synth_lanes8/towanda_lmc.v
+synth-gating: build/synth_gating/towanda_lmc.v
+	@python3 scripts/gated_bits.py build/synth_gating/registers.tsv
 
 # EQUIVALENCE
 equiv: $(NETLIST) $(EQUIV_SCRIPT)
