@@ -36,3 +36,4 @@ signoff_02,signoff,88.5,0.0,13.7,0,0,13159,08d8c70
 release_1_0_1,signoff,88.5,0.0,13.7,0,0,13159,6cf23e1
 release_1_1,signoff,107.8,0.0,13.4,0,0,13270,981dfd9
 release_1_2,signoff,107.8,0.0,13.4,0,0,13270,df25798
+power_01,finish,78.6,0.0,13.1,,0,,675bedc

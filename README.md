@@ -26,28 +26,40 @@ cover them). `doc/integration.rst` is the note for chip integration and
 
 ## Status
 
-The RTL of release 1.1 is frozen (see the plan's "RTL freeze"), with the
-post-freeze fixes of `synth_02` (reads past array ends, x sources).
-**Release 1.2 is commit `df25798` (tag `v1.2`).** It reads version 2 in
-`ID` (0x544C_4D02) and in the TAP's IDCODE (0x27A4_C001) and adds
-`STATUS.ERROR`, the OR of the `ERRORS` flags, as a metal-only change on
-release 1.1's final database: nine spare cells of cluster 8 and an exchange
-of two TAP gates, 25 nets rerouted with every other wire held, no cell
-added, moved, resized or removed, and only the masks M2 to M7 and V1 to V6
-changed (`eco/release_1_2`, the plan's "ECO for release 1.2"). Its run
-`release_1_2` built release 1.1's database from a clean checkout of that
-commit, applied the ECO, ran the sign-off command on the ECO's
-configuration (`signoff/towanda_lmc_1_2.toml`, with the frozen check
-against release 1.1) in all four modes, and then our own checks on the
-ECO's database: **SIGNOFF PASS, 29 checks passed with the frozen check among them, every own check passed and the mask XOR lists metal and via masks only. Release 1.2 is signed off.** `signoff/pending` is empty. The releases so
-far, by commit (a tag may not travel with every copy of the repository):
+**Head is release 1.3 in progress and is not signed off.** Release 1.3 is
+a power-recovery revision (plan, "Release 1.3: power recovery" in the
+architecture plan): it keeps the function, registers, ports, outline, pin
+placement, power grid and spare grid of release 1.2, and it will gate
+clocks that do no work. So far head carries release 1.2's change in
+`rtl/` and `tb/` (`STATUS.ERROR`, the OR of the `ERRORS` flags) and reads
+version 3 (`ID` 0x544C_4D03, IDCODE 0x37A4_C001), because its new
+placement gives new scan chains and the tester picks the chain view by the
+version field (`doc/test_protocol.rst`, "Releases"). Its bench is the one
+that the power work is judged by. No clock gate has been added and the
+flow is unchanged. The power split of this start point is in
+`runs/power_01.rst`.
 
-| release | commit | tag | run | verdict |
-|---|---|---|---|---|
-| 1.2 | `df25798` | `v1.2` | `release_1_2` (`runs/release_1_2.rst`) | SIGNOFF PASS, every own check passes, metal and via masks only |
-| 1.1 | `981dfd9` | `v1.1` | `release_1_1` (`runs/release_1_1.rst`) | SIGNOFF PASS, every own check passes |
-| 1.0.1 | `6cf23e1` | `v1.0.1` | `release_1_0_1` (`runs/release_1_0_1.rst`) | SIGNOFF PASS, every own check passes |
-| 1.0 | `47ca17f` | `v1.0` | `release_1_0` (`runs/release_1_0.rst`) | SIGNOFF FAIL on clock-pin slew at TT, closed since by the ECO stage |
+**The last signed-off release is 1.2, commit `df25798` (tag `v1.2`).** It
+reads version 2 and adds `STATUS.ERROR` as a metal-only change on release
+1.1's final database: nine spare cells of cluster 8 and an exchange of two
+TAP gates, 25 nets rerouted with every other wire held, no cell added,
+moved, resized or removed, and only the masks M2 to M7 and V1 to V6
+changed (the plan's "ECO for release 1.2"). Its run `release_1_2` gave
+**SIGNOFF PASS, with the frozen check, every own check and a mask XOR that
+lists metal and via masks only.** Each release is rebuilt from its own
+commit (a tag may not travel with every copy of the repository):
+
+| release | commit | tag | rebuilt by | run | verdict |
+|---|---|---|---|---|---|
+| 1.3 | head | | `make signoff` | not run | in progress, not signed off |
+| 1.2 | `df25798` | `v1.2` | `make signoff` at that commit: release 1.1's database, the ECO of `eco/release_1_2` on it, the sign-off run on `signoff/towanda_lmc_1_2.toml`, the own checks and the mask XOR | `release_1_2` (`runs/release_1_2.rst`) | SIGNOFF PASS, every own check passes, metal and via masks only |
+| 1.1 | `981dfd9` | `v1.1` | `make signoff` at that commit (or `make signoff-base` at `df25798`, bit for bit the same database) | `release_1_1` (`runs/release_1_1.rst`) | SIGNOFF PASS, every own check passes |
+| 1.0.1 | `6cf23e1` | `v1.0.1` | `make signoff` at that commit | `release_1_0_1` (`runs/release_1_0_1.rst`) | SIGNOFF PASS, every own check passes |
+| 1.0 | `47ca17f` | `v1.0` | `make signoff` at that commit | `release_1_0` (`runs/release_1_0.rst`) | SIGNOFF FAIL on clock-pin slew at TT, closed since by the ECO stage |
+
+The table below gives release 1.2's signed-off figures, each with the run
+and commit that made it. Head's own figures so far are in the second
+table.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -84,6 +96,28 @@ figures are the sign-off command's bench check in that run, on the patched
 RTL and bench. The figures on SRAM paths, the power and the drop rest on
 the SRAMs' typical-only views and stated powers, so they are estimates.
 
+### Head so far (release 1.3 in progress, not signed off)
+
+| figure | measured | run, commit |
+|---|---|---|
+| bench, all twelve runs | pass; rate 3.723 positions a cycle, latency 8, small-block rate 0.525 | CI, CI_COMMIT |
+| coverage | 98.17% lines, 96.00% branches | CI, CI_COMMIT |
+| mutants caught | 28 of 30, 19 of 20 (the three survivors of `runs/mutants_03.rst`) | CI, CI_COMMIT |
+| cells | 77,262 (synthesis) | CI, CI_COMMIT |
+| equivalence, RTL to synthesized to placed netlist | proved | CI, CI_COMMIT |
+| early sign-off, floorplan check | pass | CI, CI_COMMIT |
+| setup and hold, flow extraction | +78.6 ps (SS), +13.1 ps (FF) | `power_01`, `675bedc` |
+| power, workload, TT | 115.39 mW, of which 77.28 mW in the macros and 9.13 mW in the clock network | `power_01` (sign-off power check alone), `675bedc` |
+| macro clock pins | 24.21 mW at 1.500 accesses a cycle over the nine macros | `power_01` |
+| register bits in banks of 8 or more under one enable | 13,450 of 16,912 (RTL), 13,272 behind gates in the synthesis trial | `power_01` |
+
+`runs/power_01.rst` gives the split by group, unit, cell class and macro,
+each macro's enable slack and where the enable is formed, and the register
+banks with their load rates (`runs/power_01_banks.txt`). Building head's
+database needed two flow changes, recorded there: the level plane's
+channels are held to half density up to the core's north edge, and the
+repairs on the global route are routed incrementally.
+
 ### Closed since the first full sign-off
 
 - Hold in the scan modes: from the clock tree on, every stage repairs
@@ -117,7 +151,7 @@ the SRAMs' typical-only views and stated powers, so they are estimates.
 - Spare cells (release 1.1): 51 clusters on a grid that the plan derives
   from the reach of a metal-only fix, placed after global placement and
   counted and measured by the floorplan check; `make views` lists them
-  (`build/release_1_2/views/towanda_lmc_spares.txt`), and the integration
+  (`build/views/towanda_lmc_spares.txt`), and the integration
   note says how to use them.
 - A first metal-only fix on the spares (release 1.2): the plan's reach held
   (the farthest pin of the change is 25.3 um from its spare), the changed
@@ -126,9 +160,16 @@ the SRAMs' typical-only views and stated powers, so they are estimates.
 
 ### Open
 
+- Head is not signed off. Design review findings P2 to P5 wait for the
+  power work. The incremental global route after the repairs has not been
+  seen to stop on an overflow (`runs/power_01.rst`).
+- Releases 1.0.1 and 1.1 both read version 1 and have different chain
+  views, so the version field alone cannot tell them apart
+  (`doc/test_protocol.rst`, "Releases").
 - Three mutants survive (output-buffer address bit 0, the packer's
-  `rows_stored` reset value, the forward pass's `dc_context` case); the
-  reasons why no port-level run reaches them are in `runs/mutants_02.rst`.
+  `rows_stored` reset value, the forward pass's `dc_context` case). The
+  reasons why no port-level run reaches them are in `runs/mutants_02.rst`
+  and, for the bench that release 1.3 holds, `runs/mutants_03.rst`.
   No run makes the forward pass finish a third after the reverse pass.
 - The small-block rate is 0.525 positions a cycle on 4x4 blocks, and the
   latency sits at its bound of 8.
@@ -167,9 +208,8 @@ the SRAMs' typical-only views and stated powers, so they are estimates.
 | `tests/` | our own check benches and their inputs (`tests/cases/`) |
 | `constraints/` | one SDC per mode, sharing one file by clock and interface |
 | `flow/` | floorplan, scan, power grid, placement with the spare cells, clock tree, routing, ECO, GDS and view scripts |
-| `eco/` | metal-only changes after a release: `eco/release_1_2` holds the RTL and bench patches of release 1.2 and the scripts that make it on release 1.1's database |
 | `scripts/` | our own checks of the targets that the sign-off command does not measure |
-| `signoff/` | the sign-off configurations of release 1.1 and of release 1.2, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `tools/` | everything that names our synthesis, layout, simulation and equivalence tools |
 | `runs/` | the table of runs, a record of each run that decided something, and the pictures |
 
@@ -191,27 +231,26 @@ Icarus Verilog are used as installed on the machine.
 | `make synth` | synthesis at the slow corner into `build/synth` |
 | `make place` | floorplan, scan swap, pins, power grid, placement and chain stitching |
 | `make final gds` | clock tree, routing, ECO, final database and GDS |
-| `make views` | the hand-off views of release 1.2: GDS, LEF abstract, Liberty at SS, FF and TT, final netlist, SPEF, SDC for each mode, the chain order and the spare inventory |
-| `make views-checksums` | a SHA-256 of every hand-off view of release 1.2 (`-base` for release 1.1's, and `make views-base` for its views) |
+| `make views` | the hand-off views: GDS, LEF abstract, Liberty at SS, FF and TT, final netlist, SPEF, SDC for each mode, the chain order and the spare inventory |
+| `make views-checksums` | a SHA-256 of every hand-off view |
 | `make spare-plan` | the reach of a metal-only fix and the spare grid it gives, as the plan quotes them |
 | `make spare-loss` | for each spare cluster, how many registers would be beyond reach without it |
-| `make metal-eco` | release 1.1's database and the release 1.2 ECO on it, into `build/release_1_2` |
-| `make signoff` | the whole build with the ECO, the sign-off run on release 1.2's configuration, our own checks on its database and the mask XOR of the two releases |
-| `make signoff-base` | the sign-off run and our own checks on release 1.1's database |
-| `make metal-eco-checks` | our own checks on the release 1.2 database |
-| `make mask-xor` | the layer-by-layer XOR of the two releases' GDS, which fails on any change outside metal and via |
+| `make signoff` | the whole build, the sign-off run and our own checks on the final database |
+| `make mask-xor BASE_GDS=... ECO_GDS=...` | the layer-by-layer XOR of a metal-only change's GDS with its base, which fails on any change outside metal and via |
+| `make power-split POWER_RUN=...` | the power split of a sign-off run's `power` check by group, unit, cell class and macro (`runs/power_01.rst`) |
+| `make macro-enables`, `make enable-banks` | each macro's enable slack at SS and its path, and the register banks under one enable with their load rates on the workload |
+| `make synth-gating` | a synthesis trial with clock gates inferred, and the register bits behind them |
 | `make reference-arrivals`, `make joint-inputs` | the SDC views' reference-pin arrivals, and the port paths under a joint-input timer, for the tree that `FINAL_DIR` and `VIEWS_DIR` name |
-| `make check-all` | our own checks alone, on release 1.1's database unless given another tree |
+| `make check-all` | our own checks alone, on `build/final` unless given another tree |
 | `make check-faults` | each own check against its planted fault |
 | `make decode-check` | the decoder-side reading of every case's entries |
 
 `make ci` runs the sign-off command's lock, design, bench and coverage
-checks and the mutants on release 1.2's patched RTL and bench (release
-1.1's are frozen), the decoder-side check with its planted faults,
-synthesis, the flow through placement, the
-equivalence of the synthesized netlist with the RTL and of the placed
-netlist with the synthesized one, the early sign-off on the placed DEF, and
-the floorplan check (with the spare counts and reach) and its planted
-faults. A clean-clone run of
-`.ci/run` on commit `d034e0d` passed in 30 minutes (empty HOME and environment, beside a sign-off run). `build/` should be a link
-to a folder outside the checkout, and everything in it is rebuilt by make.
+checks, the mutants and the decoder-side check with its planted faults,
+and beside them synthesis and the flow through placement. On the placed
+database it then runs, side by side, the early sign-off, the equivalence
+of the synthesized netlist with the RTL and of the placed netlist with the
+synthesized one, and the floorplan check (with the spare counts and reach)
+and its planted faults. A clean-clone run of `.ci/run` (empty HOME and
+environment) passed in CI_TIME. `build/` should be a link to a folder
+outside the checkout, and everything in it is rebuilt by make.
