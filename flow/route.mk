@@ -124,3 +124,21 @@ $(FINAL_DIR)/scan_skew_%.rpt: flow/scan_skew.tcl $(FINAL_DIR)/towanda_lmc.odb $(
 .PHONY: scan-skew
 scan-skew: $(FINAL_DIR)/scan_skew_slow.rpt $(FINAL_DIR)/scan_skew_fast.rpt
 	@cat $^
+
+# The incremental route after the repairs must stop the stage when 3,000
+# cells are piled into one spot just before it.
+ROUTE_FAULT_DIR := build/route_fault
+
+.PHONY: route-overflow-fails
+route-overflow-fails: flow/route.tcl tests/cases/route_pileup.tcl
+	@test -s $(CTS_DIR)/towanda_lmc.odb || { echo "FAIL not run: no clock-tree database in $(CTS_DIR)"; exit 1; }
+	@rm -rf $(ROUTE_FAULT_DIR) && mkdir -p $(ROUTE_FAULT_DIR)/cts
+	@ln -s $(abspath $(CTS_DIR)/towanda_lmc.odb) $(ROUTE_FAULT_DIR)/cts/towanda_lmc.odb
+	@sed -e 's|^source .*setup.tcl\]$$|source $(abspath flow/setup.tcl)|' \
+	  -e '/^set repaired_report/i source $(abspath tests/cases/route_pileup.tcl)' flow/route.tcl > $(ROUTE_FAULT_DIR)/route.tcl
+	@grep -q route_pileup $(ROUTE_FAULT_DIR)/route.tcl || { echo "fault route_pileup changed nothing"; exit 1; }
+	@$(FLOW_ENV) BUILD_DIR=$(abspath $(ROUTE_FAULT_DIR)) SDC=$(abspath $(FUNC_SDC)) MODE=func \
+	  $(PNR_RUN) $(ROUTE_FAULT_DIR)/route.tcl < /dev/null > $(ROUTE_FAULT_DIR)/route.log 2>&1 || true
+	@grep -q "^piled 3000 cells" $(ROUTE_FAULT_DIR)/route.log || { echo "the cells were not piled"; tail -5 $(ROUTE_FAULT_DIR)/route.log; exit 1; }
+	@if test -e $(ROUTE_FAULT_DIR)/route/towanda_lmc.odb; then echo "route stage passed with 3,000 cells piled into one spot"; exit 1; fi
+	@grep -m 1 -i "error" $(ROUTE_FAULT_DIR)/route.log

@@ -34,11 +34,13 @@ to the north band above ``u_third2_even`` (167.0, 88.9 um), again only after
 the repairs on the global route. The repairs' edits are now routed
 incrementally on the clean first route (``global_route -start_incremental``
 and ``-end_incremental``). The incremental update reported an overflow of 193
-before its own reroute passes and then ended without error, which
-the router's help gives as its behaviour when overflow remains without
-``-allow_congestion``. We have not seen that update stop on a bad input,
-and no congestion report was written after it. Detailed routing then ended
-with 0 violations:
+before its own reroute passes and then ended without error and without a
+congestion report. Without ``-allow_congestion`` the update stops the
+stage on overflow that it cannot remove, and ``make route-overflow-fails``
+shows it: with 3,000 cells piled into one spot just before the update, it
+falls back to a full route and stops the stage (``[ERROR GRT-0232]
+Routing congestion too high``). Detailed routing then ended with 0
+violations:
 
 .. code-block:: text
 
@@ -423,8 +425,6 @@ Not run or not checked
 
 - The sign-off command ran only its power check. No other check ran on
   this database, and head is not signed off.
-- The incremental global route's stop on remaining overflow is taken from
-  the router's help, not seen on a bad input.
 - The load rates come from the RTL elaborated by an open tool and a single
   seed of the workload, not from the layout netlist. Equal enables built
   differently stay separate banks.

@@ -161,8 +161,7 @@ repairs on the global route are routed incrementally.
 ### Open
 
 - Head is not signed off. Design review findings P2 to P5 wait for the
-  power work. The incremental global route after the repairs has not been
-  seen to stop on an overflow (`runs/power_01.rst`).
+  power work.
 - Releases 1.0.1 and 1.1 both read version 1 and have different chain
   views, so the version field alone cannot tell them apart
   (`doc/test_protocol.rst`, "Releases").
@@ -240,6 +239,7 @@ Icarus Verilog are used as installed on the machine.
 | `make power-split POWER_RUN=...` | the power split of a sign-off run's `power` check by group, unit, cell class and macro (`runs/power_01.rst`) |
 | `make macro-enables`, `make enable-banks` | each macro's enable slack at SS and its path, and the register banks under one enable with their load rates on the workload |
 | `make synth-gating` | a synthesis trial with clock gates inferred, and the register bits behind them |
+| `make route-overflow-fails` | the route stage on the clock-tree database with 3,000 cells piled into one spot before the repaired global route, which must stop the stage |
 | `make reference-arrivals`, `make joint-inputs` | the SDC views' reference-pin arrivals, and the port paths under a joint-input timer, for the tree that `FINAL_DIR` and `VIEWS_DIR` name |
 | `make check-all` | our own checks alone, on `build/final` unless given another tree |
 | `make check-faults` | each own check against its planted fault |
