@@ -15,7 +15,11 @@ run on it alone:
            note: the power of fakeram_256x128, fakeram_256x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
    figures: power_mw=115.39
 
-The tables below are the output of ``make power-split``, ``make
+.. image:: power_01.png
+
+The picture is head's final database by unit, in the colours of the
+README's floorplan, drawn by ``flow/picture.tcl`` with ``UNITS=1`` as ``make
+runs/floorplan.png`` draws the release's. The tables below are the output of ``make power-split``, ``make
 macro-enables``, ``make enable-banks`` and ``make synth-gating`` on that
 database and run. Nothing else in this record was signed off, and the
 layout is not a release.
