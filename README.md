@@ -100,12 +100,12 @@ the SRAMs' typical-only views and stated powers, so they are estimates.
 
 | figure | measured | run, commit |
 |---|---|---|
-| bench, all twelve runs | pass; rate 3.723 positions a cycle, latency 8, small-block rate 0.525 | CI, CI_COMMIT |
-| coverage | 98.17% lines, 96.00% branches | CI, CI_COMMIT |
-| mutants caught | 28 of 30, 19 of 20 (the three survivors of `runs/mutants_03.rst`) | CI, CI_COMMIT |
-| cells | 77,262 (synthesis) | CI, CI_COMMIT |
-| equivalence, RTL to synthesized to placed netlist | proved | CI, CI_COMMIT |
-| early sign-off, floorplan check | pass | CI, CI_COMMIT |
+| bench, all twelve runs | pass; rate 3.723 positions a cycle, latency 8, small-block rate 0.525 | CI, `8fa5dc2` |
+| coverage | 98.17% lines, 96.00% branches | CI, `8fa5dc2` |
+| mutants caught | 28 of 30, 19 of 20 (the three survivors of `runs/mutants_03.rst`) | CI, `8fa5dc2` |
+| cells | 77,262 (synthesis) | CI, `8fa5dc2` |
+| equivalence, RTL to synthesized to placed netlist | proved | CI, `8fa5dc2` |
+| early sign-off, floorplan check | pass | CI, `8fa5dc2` |
 | setup and hold, flow extraction | +78.6 ps (SS), +13.1 ps (FF) | `power_01`, `675bedc` |
 | power, workload, TT | 115.39 mW, of which 77.28 mW in the macros and 9.13 mW in the clock network | `power_01` (sign-off power check alone), `675bedc` |
 | macro clock pins | 24.21 mW at 1.500 accesses a cycle over the nine macros | `power_01` |
@@ -252,5 +252,6 @@ database it then runs, side by side, the early sign-off, the equivalence
 of the synthesized netlist with the RTL and of the placed netlist with the
 synthesized one, and the floorplan check (with the spare counts and reach)
 and its planted faults. A clean-clone run of `.ci/run` (empty HOME and
-environment) passed in CI_TIME. `build/` should be a link to a folder
+environment) on commit `8fa5dc2` passed in 18 minutes (1,083 s) on an
+otherwise idle machine. `build/` should be a link to a folder
 outside the checkout, and everything in it is rebuilt by make.
