@@ -27,16 +27,17 @@ cover them). `doc/integration.rst` is the note for chip integration and
 ## Status
 
 **Head is release 1.3 in progress and is not signed off.** Release 1.3 is
-a power-recovery revision (plan, "Release 1.3: power recovery" in the
-architecture plan): it keeps the function, registers, ports, outline, pin
+a power-recovery revision (the architecture plan's section "Release 1.3:
+power recovery"). It keeps the function, registers, ports, outline, pin
 placement, power grid and spare grid of release 1.2, and it will gate
 clocks that do no work. So far head carries release 1.2's change in
 `rtl/` and `tb/` (`STATUS.ERROR`, the OR of the `ERRORS` flags) and reads
 version 3 (`ID` 0x544C_4D03, IDCODE 0x37A4_C001), because its new
 placement gives new scan chains and the tester picks the chain view by the
 version field (`doc/test_protocol.rst`, "Releases"). Its bench is the one
-that the power work is judged by. No clock gate has been added and the
-flow is unchanged. The power split of this start point is in
+that the power work is judged by. No clock gate has been added. The flow
+needed two routing changes to build head's database and is otherwise
+release 1.2's. The power split of this start point is in
 `runs/power_01.rst`.
 
 **The last signed-off release is 1.2, commit `df25798` (tag `v1.2`).** It
