@@ -251,8 +251,8 @@ comes from a simulation without delays, in which ``ce_in`` changes only at
      - 0.0839
 
 The nine macros take 1.500 accesses a cycle, 1.326 of them in the level
-plane. The two output banks share one enable, so each is clocked for every
-access of either. The clock pins take 24.21 mW of the macros' 25.78 mW in
+plane. The two output banks hold the two halves of each 256-bit row and share one
+enable. The clock pins take 24.21 mW of the macros' 25.78 mW in
 the table, and leakage 1.16 mW. If each macro's clock ran only in the
 cycles it is accessed, its pins would save 2.690 mW times the idle share:
 12.57 mW in the level plane, 4.93 mW in the output buffer and 2.67 mW in the
@@ -417,8 +417,8 @@ Where the data differ from the plan:
 
 - Standard-cell leakage is only about 0.04 mW, so there is nothing to gain
   there.
-- The two output banks share one enable, so gating them saves 4.93 mW
-  only if both stay closed together, as they do today.
+- The two output banks hold the two halves of each 256-bit row and share
+  one enable, so they are accessed in the same cycles.
 - The level plane's header stores (2,448 flops) and the output buffer's
   staging entries (2,104 flops) hardly ever load, while the reverse pass's
   and the packer's largest banks load in about half or more of the cycles.
