@@ -253,6 +253,6 @@ database it then runs, side by side, the early sign-off, the equivalence
 of the synthesized netlist with the RTL and of the placed netlist with the
 synthesized one, and the floorplan check (with the spare counts and reach)
 and its planted faults. A clean-clone run of `.ci/run` (empty HOME and
-environment) on commit `8fa5dc2` passed in 18 minutes (1,083 s) on an
-otherwise idle machine. `build/` should be a link to a folder
+environment) passed on commit `8fa5dc2` in 18 minutes (1,083 s) and on
+`75094bb` in 17 minutes (1,019 s), each on an otherwise idle machine. `build/` should be a link to a folder
 outside the checkout, and everything in it is rebuilt by make.
