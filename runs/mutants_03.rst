@@ -1,5 +1,5 @@
 mutants_03: the three survivors against the bench that release 1.3 holds
-=======================================================================
+========================================================================
 
 Before the bench is held for the power work, we looked once more for a
 test that catches any of the three surviving mutants. The check was run
