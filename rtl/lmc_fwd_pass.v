@@ -2,6 +2,7 @@
 module lmc_fwd_pass (
   input              clk,
   input              rst,
+  input              scan_mode,
 
   // HEADER STORE
   output reg [1:0]   fwd_hdr_third,
@@ -177,7 +178,6 @@ module lmc_fwd_pass (
   wire [7:0]  lane_last  = (eob[2:0] == 3'd0) ? 8'hFF : ~(8'hFF << eob[2:0]);
 
   // CONTEXT STORAGE
-  reg [63:0]  held_word [0:2];
   reg [255:0] left_units;            // luma rows 0-15, Cb 16-23, Cr 24-31
   reg [1:0]   word_step;
   reg         read_pending_1;
@@ -186,7 +186,7 @@ module lmc_fwd_pass (
   reg [1:0]   read_index_2;
 
   // ABOVE AND LEFT WINDOWS
-  wire [191:0] above_words   = {held_word[2], held_word[1], held_word[0]};
+  wire [191:0] above_words;
   wire [191:0] above_shifted = above_words >> {unit_offset, 3'b000};
   wire [255:0] left_shifted  = left_units >> {left_start, 3'b000};
   wire         above_blank   = top_row && (row == 4'd0);
@@ -312,21 +312,15 @@ module lmc_fwd_pass (
   always @(posedge clk) begin
     if (rst) begin
       state           <= S_WAIT;
-      header          <= 52'd0;
       fwd_hdr_third   <= 2'd0;
       fwd_hdr_index   <= 4'd0;
-      fwd_rd_third    <= 2'd0;
       fwd_rd_addr     <= 9'd0;
       fwd_done        <= 1'b0;
       fwd_done_third  <= 2'd0;
       fwd_blk_valid   <= 1'b0;
-      fwd_blk_kind    <= KIND_CODED;
-      fwd_blk_entry   <= 16'd0;
       fwd_blk_last_sb <= 1'b0;
       lb_ce           <= 1'b0;
       lb_we           <= 1'b0;
-      lb_addr         <= 8'd0;
-      lb_wdata        <= 64'd0;
       word_step       <= 2'd0;
       word_index      <= 8'd0;
       dc_context      <= 2'd0;
@@ -337,16 +331,12 @@ module lmc_fwd_pass (
 
       case (state)
         S_WAIT: begin
-          if (ready_by_third[fwd_hdr_third]) begin
-            header       <= fwd_hdr;
-            fwd_rd_third <= fwd_hdr_third;
-            state        <= S_READ;
-          end
+          if (ready_by_third[fwd_hdr_third])
+            state <= S_READ;
         end
 
         S_READ: begin
-          lb_ce     <= 1'b1;
-          lb_addr   <= word_address + {6'd0, word_step};
+          lb_ce <= 1'b1;
           if (word_step == word_last)
             state <= S_CAPTURE;
         end
@@ -404,10 +394,8 @@ module lmc_fwd_pass (
         end
 
         S_WRITE: begin
-          lb_ce     <= 1'b1;
-          lb_we     <= 1'b1;
-          lb_addr   <= word_address + {6'd0, word_step};
-          lb_wdata  <= above_padded[64*word_step +: 64];
+          lb_ce <= 1'b1;
+          lb_we <= 1'b1;
           if (word_step == word_last) begin
             if (last_area) begin
               fwd_hdr_third <= (fwd_hdr_third == 2'd2) ? 2'd0 : fwd_hdr_third + 2'd1;
@@ -431,12 +419,6 @@ module lmc_fwd_pass (
       if (skip_found || state == S_FORM || block_taken)
         fwd_blk_valid <= !block_taken;
 
-      if (skip_found || state == S_FORM) begin
-        fwd_blk_kind  <= skip_found ? KIND_SKIP : empty_block ? KIND_EMPTY : KIND_CODED;
-        fwd_blk_entry <= skip_found ? 16'd0 :
-                         {4'b0001, empty_block, zero_context, tx_context, chroma, tx_class, 1'b0};
-      end
-
       if (wait_done || block_taken || state == S_READ || state == S_WRITE)
         word_step <= (wait_done || block_taken) ? 2'd0 : word_step + 2'd1;
 
@@ -445,6 +427,83 @@ module lmc_fwd_pass (
         fwd_rd_addr <= block_taken ? word_base : fwd_rd_addr + 9'd1;
       end
     end
+  end
+
+  // HEADER
+  wire header_clk;
+
+  lmc_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (wait_done),
+    .rst         (rst),
+    .test_enable (scan_mode),
+    .gated_clk   (header_clk)
+  );
+
+  always @(posedge header_clk) begin
+    if (rst) begin
+      header       <= 52'd0;
+      fwd_rd_third <= 2'd0;
+    end else begin
+      header       <= fwd_hdr;
+      fwd_rd_third <= fwd_hdr_third;
+    end
+  end
+
+  // BLOCK RECORD
+  wire blk_entry_clk;
+
+  lmc_clock_gate u_blk_entry_gate (
+    .clk         (clk),
+    .enable      (skip_found || state == S_FORM),
+    .rst         (rst),
+    .test_enable (scan_mode),
+    .gated_clk   (blk_entry_clk)
+  );
+
+  always @(posedge blk_entry_clk) begin
+    if (rst) begin
+      fwd_blk_kind  <= KIND_CODED;
+      fwd_blk_entry <= 16'd0;
+    end else begin
+      fwd_blk_kind  <= skip_found ? KIND_SKIP : empty_block ? KIND_EMPTY : KIND_CODED;
+      fwd_blk_entry <= skip_found ? 16'd0 :
+                       {4'b0001, empty_block, zero_context, tx_context, chroma, tx_class, 1'b0};
+    end
+  end
+
+  // LINE BUFFER ADDRESS AND DATA
+  wire lb_addr_clk;
+  wire lb_wdata_clk;
+
+  lmc_clock_gate u_lb_addr_gate (
+    .clk         (clk),
+    .enable      (state == S_READ || state == S_WRITE),
+    .rst         (rst),
+    .test_enable (scan_mode),
+    .gated_clk   (lb_addr_clk)
+  );
+
+  lmc_clock_gate u_lb_wdata_gate (
+    .clk         (clk),
+    .enable      (state == S_WRITE),
+    .rst         (rst),
+    .test_enable (scan_mode),
+    .gated_clk   (lb_wdata_clk)
+  );
+
+  always @(posedge lb_addr_clk) begin
+    if (rst)
+      lb_addr <= 8'd0;
+    else
+      lb_addr <= word_address + {6'd0, word_step};
+  end
+
+  always @(posedge lb_wdata_clk) begin
+    if (rst)
+      lb_wdata <= 64'd0;
+    else
+      lb_wdata <= above_padded[64*word_step +: 64];
   end
 
   // CONTEXT REGISTERS
@@ -462,32 +521,84 @@ module lmc_fwd_pass (
     end
   end
 
-  always @(posedge clk) begin
-    if (read_pending_2)
-      held_word[read_index_2] <= lb_rdata;
-    if ((state == S_WRITE) && (word_step == 2'd0))
-      left_units <= left_merged;
+  // ABOVE WORDS
+  // The context banks from here to the summary have no reset, so their gates take none.
+  genvar word;
+  generate
+    for (word = 0; word < 3; word = word + 1) begin : g_held
+      wire       held_clk;
+      reg [63:0] held_word;
+
+      lmc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (read_pending_2 && read_index_2 == word),
+        .rst         (rst),
+        .test_enable (scan_mode),
+        .gated_clk   (held_clk)
+      );
+
+      always @(posedge held_clk)
+        held_word <= lb_rdata;
+
+      assign above_words[64*word +: 64] = held_word;
+    end
+  endgenerate
+
+  // LEFT UNITS
+  // One gate serves every left unit, and the unit select stays in left_merged.
+  // Per-unit gates would take their enables from the header decode through
+  // the span masks and the shift by left_start.
+  wire left_clk;
+
+  lmc_clock_gate u_left_gate (
+    .clk         (clk),
+    .enable      (state == S_WRITE && word_step == 2'd0),
+    .rst         (rst),
+    .test_enable (scan_mode),
+    .gated_clk   (left_clk)
+  );
+
+  always @(posedge left_clk)
+    left_units <= left_merged;
+
+  // WINDOWS AND SUMMARY
+  wire window_clk;
+  wire summary_clk;
+
+  lmc_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (state == S_ALIGN),
+    .rst         (rst),
+    .test_enable (scan_mode),
+    .gated_clk   (window_clk)
+  );
+
+  lmc_clock_gate u_summary_gate (
+    .clk         (clk),
+    .enable      (state == S_REDUCE),
+    .rst         (rst),
+    .test_enable (scan_mode),
+    .gated_clk   (summary_clk)
+  );
+
+  always @(posedge window_clk) begin
+    for (window_unit = 0; window_unit < 16; window_unit = window_unit + 1) begin
+      above_window[8*window_unit +: 8] <= above_mask[window_unit] ? above_shifted[8*window_unit +: 8] : 8'd0;
+      left_window[8*window_unit +: 8]  <= left_mask[window_unit] ? left_shifted[8*window_unit +: 8] : 8'd0;
+    end
   end
 
-  always @(posedge clk) begin
-    if (state == S_ALIGN) begin
-      for (window_unit = 0; window_unit < 16; window_unit = window_unit + 1) begin
-        above_window[8*window_unit +: 8] <= above_mask[window_unit] ? above_shifted[8*window_unit +: 8] : 8'd0;
-        left_window[8*window_unit +: 8]  <= left_mask[window_unit] ? left_shifted[8*window_unit +: 8] : 8'd0;
-      end
-    end
-    if (state == S_REDUCE) begin
-      above_any      <= summary_any_above;
-      above_level    <= summary_level_above;
-      above_large    <= summary_large_above;
-      left_any       <= summary_any_left;
-      left_level     <= summary_level_left;
-      left_large     <= summary_large_left;
-      above_positive <= count_positive_above;
-      above_negative <= count_negative_above;
-      left_positive  <= count_positive_left;
-      left_negative  <= count_negative_left;
-    end
+  always @(posedge summary_clk) begin
+    above_any      <= summary_any_above;
+    above_level    <= summary_level_above;
+    above_large    <= summary_large_above;
+    left_any       <= summary_any_left;
+    left_level     <= summary_level_left;
+    left_large     <= summary_large_left;
+    above_positive <= count_positive_above;
+    above_negative <= count_negative_above;
+    left_positive  <= count_positive_left;
+    left_negative  <= count_negative_left;
   end
 
   // STAGE 1: MACRO READ
@@ -758,21 +869,36 @@ module lmc_fwd_pass (
       context_ready  <= 1'b0;
       block_level    <= 6'd0;
       block_dc_class <= 2'd0;
-      final_level    <= 6'd0;
-      final_dc_class <= 2'd0;
     end else begin
       if (stage4_valid) begin
         block_level    <= block_level_next;
         block_dc_class <= block_dc_class_next;
       end
-      if (stage4_valid && stage4_last) begin
-        final_level    <= block_level_next;
-        final_dc_class <= block_dc_class_next;
-      end
       if (stage4_valid && stage4_last)
         context_ready <= 1'b1;
       else if (state == S_DRAIN)
         context_ready <= 1'b0;
+    end
+  end
+
+  // BLOCK RESULT REGISTER
+  wire final_clk;
+
+  lmc_clock_gate u_final_gate (
+    .clk         (clk),
+    .enable      (stage4_valid && stage4_last),
+    .rst         (rst),
+    .test_enable (scan_mode),
+    .gated_clk   (final_clk)
+  );
+
+  always @(posedge final_clk) begin
+    if (rst) begin
+      final_level    <= 6'd0;
+      final_dc_class <= 2'd0;
+    end else begin
+      final_level    <= block_level_next;
+      final_dc_class <= block_dc_class_next;
     end
   end
 

@@ -2,6 +2,7 @@
 module lmc_ingest (
   input              clk,
   input              rst,
+  input              scan_mode,
 
   input              q_valid,
   input              q_header,
@@ -162,7 +163,6 @@ module lmc_ingest (
   wire accept = pin_valid & pin_link_up & q_link_up & link_enable;
 
   // INPUT FIFO
-  reg [128:0] fifo_mem [0:15];
   reg [3:0]   fifo_wr_ptr;
   reg [3:0]   fifo_rd_ptr;
   reg [4:0]   fifo_count;
@@ -172,10 +172,29 @@ module lmc_ingest (
   wire head_done;
   wire fifo_pop   = link_enable & ~fifo_empty & (~head_valid | head_done);
 
-  always @(posedge clk) begin
-    if (fifo_push)
-      fifo_mem[fifo_wr_ptr] <= {pin_header, fifo_in};
-  end
+  wire [128:0] fifo_row [0:15];
+
+  genvar i;
+  generate
+    for (i = 0; i < 16; i = i + 1) begin : g_fifo
+      localparam integer ROW = i;
+      wire        fifo_clk;
+      reg [128:0] fifo_mem;
+
+      lmc_clock_gate u_fifo_gate (
+        .clk         (clk),
+        .enable      (fifo_push & (fifo_wr_ptr == ROW[3:0])),
+        .rst         (rst),
+        .test_enable (scan_mode),
+        .gated_clk   (fifo_clk)
+      );
+
+      always @(posedge fifo_clk)
+        fifo_mem <= {pin_header, fifo_in};
+
+      assign fifo_row[i] = fifo_mem;
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (rst || !link_enable) begin
@@ -238,7 +257,7 @@ module lmc_ingest (
   // HEAD REGISTER
   reg         head_header;
   reg [127:0] head_data;
-  wire [128:0] fifo_out = fifo_mem[fifo_rd_ptr];
+  wire [128:0] fifo_out = fifo_row[fifo_rd_ptr];
 
   always @(posedge clk) begin
     if (rst || !link_enable)
@@ -293,6 +312,10 @@ module lmc_ingest (
   wire hdr_take   = head_hdr & ~block_open & ~overflow & (area_open | (third_avail & ~drain_q));
   assign head_done = link_enable & (orphan | level_take | hdr_take);
 
+  // An overflow needs an open area, so this equals hdr_take | overflow
+  // without the word_room compare.
+  wire hdr_load   = head_hdr & ~block_open & (area_open | (third_avail & ~drain_q));
+
   wire       last_beat   = level_take & (beats_left == 9'd1);
   wire [3:0] hdr_index   = area_open ? block_index : 4'd0;
   wire [9:0] hdr_base    = area_open ? word_next : 10'd0;
@@ -315,9 +338,6 @@ module lmc_ingest (
       block_open   <= 1'b0;
       beats_left   <= 9'd0;
       words_left   <= 8'd0;
-      block_index  <= 4'd0;
-      word_next    <= 10'd0;
-      word_room    <= 10'd512;
     end else begin
       if (level_take) begin
         beats_left <= beats_left - 9'd1;
@@ -338,15 +358,35 @@ module lmc_ingest (
         block_open   <= ~hdr_empty;
         beats_left   <= head_beats;
         words_left   <= head_words;
-        block_index  <= hdr_index + 4'd1;
-        word_next    <= hdr_base + {2'd0, head_words};
-        word_room    <= (area_open ? word_room : 10'd512) - {2'd0, head_words};
       end
 
       if (close_now) begin
         area_open    <= 1'b0;
         area_closing <= 1'b0;
       end
+    end
+  end
+
+  // BLOCK PLACEMENT
+  wire block_clk;
+
+  lmc_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (hdr_take | ~link_enable),
+    .rst         (rst),
+    .test_enable (scan_mode),
+    .gated_clk   (block_clk)
+  );
+
+  always @(posedge block_clk) begin
+    if (rst || !link_enable) begin
+      block_index <= 4'd0;
+      word_next   <= 10'd0;
+      word_room   <= 10'd512;
+    end else begin
+      block_index <= hdr_index + 4'd1;
+      word_next   <= hdr_base + {2'd0, head_words};
+      word_room   <= (area_open ? word_room : 10'd512) - {2'd0, head_words};
     end
   end
 
@@ -389,12 +429,20 @@ module lmc_ingest (
     end
   end
 
-  always @(posedge clk) begin
-    if (hdr_take || overflow) begin
-      ing_hdr_third <= fill_third;
-      ing_hdr_index <= overflow ? block_index - 4'd1 : hdr_index;
-      ing_hdr       <= {hdr_base[8:0], head_data[42:40], hdr_last, head_data[38:0]};
-    end
+  wire header_clk;
+
+  lmc_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (hdr_load),
+    .rst         (rst),
+    .test_enable (scan_mode),
+    .gated_clk   (header_clk)
+  );
+
+  always @(posedge header_clk) begin
+    ing_hdr_third <= fill_third;
+    ing_hdr_index <= overflow ? block_index - 4'd1 : hdr_index;
+    ing_hdr       <= {hdr_base[8:0], head_data[42:40], hdr_last, head_data[38:0]};
   end
 
   always @(posedge clk) begin

@@ -4,6 +4,7 @@ module lmc_level_plane #(
 ) (
   input              clk,
   input              rst,
+  input              scan_mode,
 
   input              ing_wr_en,
   input      [1:0]   ing_wr_third,
@@ -129,23 +130,62 @@ module lmc_level_plane #(
   reg [51:0] hdr_store1 [0:15];
   reg [51:0] hdr_store2 [0:15];
 
-  always @(posedge clk) begin
-    if (ing_hdr_we) begin
-      if (ing_hdr_third == 2'd0)
-        hdr_store0[ing_hdr_index] <= ing_hdr;
-      if (ing_hdr_third == 2'd1)
-        hdr_store1[ing_hdr_index] <= ing_hdr;
-      if (ing_hdr_third == 2'd2)
-        hdr_store2[ing_hdr_index] <= ing_hdr;
-    end else if (ing_hdr_last) begin
-      if (ing_hdr_third == 2'd0)
-        hdr_store0[ing_hdr_index][39] <= 1'b1;
-      if (ing_hdr_third == 2'd1)
-        hdr_store1[ing_hdr_index][39] <= 1'b1;
-      if (ing_hdr_third == 2'd2)
-        hdr_store2[ing_hdr_index][39] <= 1'b1;
+  // Each entry loads on its own gated clock. The last-block mark (bit 39) is
+  // also set without a header write, so it stays on the free clock.
+  wire [2:0] hdr_third_hit = {ing_hdr_third == 2'd2, ing_hdr_third == 2'd1, ing_hdr_third == 2'd0};
+
+  genvar entry;
+  generate
+    for (entry = 0; entry < 16; entry = entry + 1) begin : g_hdr
+      wire [2:0] hit  = {3{ing_hdr_index == entry}} & hdr_third_hit;
+      wire [2:0] load = {3{ing_hdr_we}} & hit;
+      wire [2:0] mark = {3{ing_hdr_we | ing_hdr_last}} & hit;
+      wire       mark_value = !ing_hdr_we || ing_hdr[39];
+      wire [2:0] store_clk;
+
+      lmc_clock_gate u_store0_gate (
+        .clk         (clk),
+        .enable      (load[0]),
+        .rst         (rst),
+        .test_enable (scan_mode),
+        .gated_clk   (store_clk[0])
+      );
+
+      lmc_clock_gate u_store1_gate (
+        .clk         (clk),
+        .enable      (load[1]),
+        .rst         (rst),
+        .test_enable (scan_mode),
+        .gated_clk   (store_clk[1])
+      );
+
+      lmc_clock_gate u_store2_gate (
+        .clk         (clk),
+        .enable      (load[2]),
+        .rst         (rst),
+        .test_enable (scan_mode),
+        .gated_clk   (store_clk[2])
+      );
+
+      always @(posedge store_clk[0])
+        {hdr_store0[entry][51:40], hdr_store0[entry][38:0]} <= {ing_hdr[51:40], ing_hdr[38:0]};
+
+      always @(posedge store_clk[1])
+        {hdr_store1[entry][51:40], hdr_store1[entry][38:0]} <= {ing_hdr[51:40], ing_hdr[38:0]};
+
+      always @(posedge store_clk[2])
+        {hdr_store2[entry][51:40], hdr_store2[entry][38:0]} <= {ing_hdr[51:40], ing_hdr[38:0]};
+
+      always @(posedge clk) begin
+        if (mark[0])
+          hdr_store0[entry][39] <= mark_value;
+        if (mark[1])
+          hdr_store1[entry][39] <= mark_value;
+        if (mark[2])
+          hdr_store2[entry][39] <= mark_value;
+      end
     end
-  end
+  endgenerate
 
   always @(*) begin
     case (rev_hdr_third)
@@ -233,6 +273,7 @@ module lmc_level_plane #(
   lmc_sram_256x128 u_third0_even (
     .clk      (clk),
     .rst      (rst),
+    .scan_mode (scan_mode),
     .ce       (macro_ce[0]),
     .we       (macro_we[0]),
     .addr     (macro_addr[0]),
@@ -245,6 +286,7 @@ module lmc_level_plane #(
   lmc_sram_256x128 u_third0_odd (
     .clk      (clk),
     .rst      (rst),
+    .scan_mode (scan_mode),
     .ce       (macro_ce[1]),
     .we       (macro_we[1]),
     .addr     (macro_addr[1]),
@@ -257,6 +299,7 @@ module lmc_level_plane #(
   lmc_sram_256x128 u_third1_even (
     .clk      (clk),
     .rst      (rst),
+    .scan_mode (scan_mode),
     .ce       (macro_ce[2]),
     .we       (macro_we[2]),
     .addr     (macro_addr[2]),
@@ -269,6 +312,7 @@ module lmc_level_plane #(
   lmc_sram_256x128 u_third1_odd (
     .clk      (clk),
     .rst      (rst),
+    .scan_mode (scan_mode),
     .ce       (macro_ce[3]),
     .we       (macro_we[3]),
     .addr     (macro_addr[3]),
@@ -281,6 +325,7 @@ module lmc_level_plane #(
   lmc_sram_256x128 u_third2_even (
     .clk      (clk),
     .rst      (rst),
+    .scan_mode (scan_mode),
     .ce       (macro_ce[4]),
     .we       (macro_we[4]),
     .addr     (macro_addr[4]),
@@ -293,6 +338,7 @@ module lmc_level_plane #(
   lmc_sram_256x128 u_third2_odd (
     .clk      (clk),
     .rst      (rst),
+    .scan_mode (scan_mode),
     .ce       (macro_ce[5]),
     .we       (macro_we[5]),
     .addr     (macro_addr[5]),

@@ -2,6 +2,7 @@
 module lmc_line_buffer (
   input         clk,
   input         rst,
+  input         scan_mode,
   input         lb_ce,
   input         lb_we,
   input  [7:0]  lb_addr,
@@ -14,6 +15,7 @@ module lmc_line_buffer (
   lmc_sram_256x64 u_sram (
     .clk       (clk),
     .rst       (rst),
+    .scan_mode (scan_mode),
     .ce        (lb_ce),
     .we        (lb_we),
     .addr      (lb_addr),

@@ -4,6 +4,7 @@ module lmc_out_buffer #(
 ) (
   input              clk,
   input              rst,
+  input              scan_mode,
 
   input              wr_valid,
   input      [7:0]   wr_addr,
@@ -54,6 +55,7 @@ module lmc_out_buffer #(
   lmc_sram_256x128 u_bank0 (
     .clk       (clk),
     .rst       (rst),
+    .scan_mode (scan_mode),
     .ce        (macro_ce),
     .we        (wr_valid),
     .addr      (macro_addr),
@@ -66,6 +68,7 @@ module lmc_out_buffer #(
   lmc_sram_256x128 u_bank1 (
     .clk       (clk),
     .rst       (rst),
+    .scan_mode (scan_mode),
     .ce        (macro_ce),
     .we        (wr_valid),
     .addr      (macro_addr),
@@ -115,10 +118,23 @@ module lmc_out_buffer #(
     end
   end
 
-  always @(posedge clk) begin
-    if (stage_push)
-      stage_entry[stage_tail] <= stage_input;
-  end
+  genvar slot;
+  generate
+    for (slot = 0; slot < STAGE_DEPTH; slot = slot + 1) begin : g_stage
+      wire entry_clk;
+
+      lmc_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (stage_push && stage_tail == slot),
+        .rst         (rst),
+        .test_enable (scan_mode),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk)
+        stage_entry[slot] <= stage_input;
+    end
+  endgenerate
 
   // CODER LINK STAGE
   // The hold rule of the link needs this cycle's ac_ready at the enables of

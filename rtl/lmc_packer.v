@@ -4,6 +4,7 @@ module lmc_packer #(
 ) (
   input              clk,
   input              rst,
+  input              scan_mode,
 
   input              fwd_blk_valid,
   output             fwd_blk_ready,
@@ -90,8 +91,10 @@ module lmc_packer #(
       cycle_tag <= cycle_tag + 4'd1;
   end
 
+  genvar i;
+
   // BLOCK RECORDS
-  reg [18:0] record [0:3];
+  wire [18:0] record_slot [0:3];
   reg [2:0]  pushed;
   reg [2:0]  started;
   reg [2:0]  popped;
@@ -99,9 +102,9 @@ module lmc_packer #(
 
   wire [2:0]  record_used  = pushed - popped;
   wire        record_any   = (record_used != 3'd0);
-  wire [1:0]  head_kind    = record[popped[1:0]][17:16];
-  wire [15:0] head_entry   = record[popped[1:0]][15:0];
-  wire        head_last_sb = record[popped[1:0]][18];
+  wire [1:0]  head_kind    = record_slot[popped[1:0]][17:16];
+  wire [15:0] head_entry   = record_slot[popped[1:0]][15:0];
+  wire        head_last_sb = record_slot[popped[1:0]][18];
 
   // The forward pass may open block k+1 once the reverse pass has started
   // block k. The reverse pass runs ahead over skip and empty blocks, so the
@@ -124,10 +127,26 @@ module lmc_packer #(
     end
   end
 
-  always @(posedge clk) begin
-    if (fwd_blk_valid && fwd_blk_ready)
-      record[pushed[1:0]] <= {fwd_blk_last_sb, fwd_blk_kind, fwd_blk_entry};
-  end
+  generate
+    for (i = 0; i < 4; i = i + 1) begin : g_record
+      localparam integer SLOT = i;
+      wire       record_clk;
+      reg [18:0] record;
+
+      lmc_clock_gate u_record_gate (
+        .clk         (clk),
+        .enable      (fwd_blk_valid && fwd_blk_ready && pushed[1:0] == SLOT[1:0]),
+        .rst         (rst),
+        .test_enable (scan_mode),
+        .gated_clk   (record_clk)
+      );
+
+      always @(posedge record_clk)
+        record <= {fwd_blk_last_sb, fwd_blk_kind, fwd_blk_entry};
+
+      assign record_slot[i] = record;
+    end
+  endgenerate
 
   // FORWARD ROW FILL
   reg  [3:0]   fwd_fill;
@@ -168,7 +187,7 @@ module lmc_packer #(
   end
 
   // forward entry count of each finished block
-  reg [11:0] block_total [0:3];
+  wire [11:0] total_slot [0:3];
   reg [1:0]  total_head;
   reg [1:0]  total_tail;
   reg [2:0]  total_used;
@@ -188,16 +207,32 @@ module lmc_packer #(
     end
   end
 
-  always @(posedge clk) begin
-    if (fwd_ent_valid && fwd_ent_last)
-      block_total[total_tail] <= fwd_block;
-  end
+  generate
+    for (i = 0; i < 4; i = i + 1) begin : g_total
+      localparam integer SLOT = i;
+      wire       total_clk;
+      reg [11:0] block_total;
+
+      lmc_clock_gate u_total_gate (
+        .clk         (clk),
+        .enable      (fwd_ent_valid && fwd_ent_last && total_tail == SLOT[1:0]),
+        .rst         (rst),
+        .test_enable (scan_mode),
+        .gated_clk   (total_clk)
+      );
+
+      always @(posedge total_clk)
+        block_total <= fwd_block;
+
+      assign total_slot[i] = block_total;
+    end
+  endgenerate
 
   // WRITE QUEUE
   // A block end can give two rows in one cycle. Over any run of cycles the
   // forward pass gives at most one row more than it gives groups, and the
   // queue writes a row every cycle, so two entries are enough.
-  reg [255:0] write_row [0:1];
+  wire [255:0] write_slot [0:1];
   reg         write_head;
   reg         write_tail;
   reg [1:0]   write_used;
@@ -207,30 +242,62 @@ module lmc_packer #(
 
   assign wr_valid = (write_used != 2'd0);
   assign wr_addr  = write_ptr;
-  assign wr_data  = write_row[write_head];
+  assign wr_data  = write_slot[write_head];
 
   always @(posedge clk) begin
     if (rst) begin
       write_head <= 1'b0;
       write_tail <= 1'b0;
       write_used <= 2'd0;
-      write_ptr  <= 8'd0;
     end else begin
       write_tail <= write_tail ^ write_in[0];
-      if (wr_valid) begin
+      if (wr_valid)
         write_head <= !write_head;
-        write_ptr  <= write_ptr + 8'd1;
-      end
       write_used <= write_used + write_in - {1'b0, wr_valid};
     end
   end
 
-  always @(posedge clk) begin
-    if (row0_valid)
-      write_row[write_tail] <= row0_data;
-    if (row1_valid)
-      write_row[!write_tail] <= row1_data;
+  wire write_ptr_clk;
+
+  lmc_clock_gate u_write_ptr_gate (
+    .clk         (clk),
+    .enable      (wr_valid),
+    .rst         (rst),
+    .test_enable (scan_mode),
+    .gated_clk   (write_ptr_clk)
+  );
+
+  // The pointer keeps its own enable, because scan mode opens the gate in
+  // every cycle and it must not run ahead of read_ptr.
+  always @(posedge write_ptr_clk) begin
+    if (rst)
+      write_ptr <= 8'd0;
+    else if (wr_valid)
+      write_ptr <= write_ptr + 8'd1;
   end
+
+  // row 0 goes to the tail entry and row 1 to the other one
+  generate
+    for (i = 0; i < 2; i = i + 1) begin : g_write
+      localparam integer ENTRY = i;
+      wire        row_clk;
+      reg [255:0] write_row;
+      wire        tail_here = write_tail == ENTRY[0];
+
+      lmc_clock_gate u_row_gate (
+        .clk         (clk),
+        .enable      (tail_here ? row0_valid : row1_valid),
+        .rst         (rst),
+        .test_enable (scan_mode),
+        .gated_clk   (row_clk)
+      );
+
+      always @(posedge row_clk)
+        write_row <= tail_here ? row0_data : row1_data;
+
+      assign write_slot[i] = write_row;
+    end
+  endgenerate
 
   // BUFFER ACCOUNTING
   // Every forward read reserves a whole row. The unused part goes back when
@@ -273,7 +340,7 @@ module lmc_packer #(
   wire         group_free = !group_valid || group_take;
 
   // forward rows of the head block
-  wire [11:0] head_total    = block_total[total_head];
+  wire [11:0] head_total    = total_slot[total_head];
   wire [7:0]  head_rows     = head_total[11:4] + {7'd0, head_total[3:0] != 4'd0};
   wire [4:0]  head_tail     = (head_total[3:0] == 4'd0) ? 5'd16 : {1'b0, head_total[3:0]};
   wire        head_known    = (total_used != 3'd0);
@@ -310,9 +377,6 @@ module lmc_packer #(
   always @(posedge clk) begin
     if (rst) begin
       merge_state <= M_HEAD;
-      rows_asked  <= 8'd0;
-      rows_taken  <= 8'd0;
-      read_ptr    <= 8'd0;
       read_wait   <= 1'b0;
       hold_valid  <= 1'b0;
     end else begin
@@ -331,6 +395,31 @@ module lmc_packer #(
             merge_state <= M_HEAD;
       endcase
 
+      read_wait <= read_take;
+      if (read_wait || row_take)
+        hold_valid <= !row_take;
+    end
+  end
+
+  // FORWARD ROW COUNTERS
+  // Reads, row takes and the block end all fall in the forward phase. Its
+  // short decode opens the gate, so the counters keep their own selects.
+  wire rows_clk;
+
+  lmc_clock_gate u_rows_gate (
+    .clk         (clk),
+    .enable      (fwd_phase),
+    .rst         (rst),
+    .test_enable (scan_mode),
+    .gated_clk   (rows_clk)
+  );
+
+  always @(posedge rows_clk) begin
+    if (rst) begin
+      rows_asked <= 8'd0;
+      rows_taken <= 8'd0;
+      read_ptr   <= 8'd0;
+    end else begin
       if (read_take) begin
         rows_asked <= rows_asked + 8'd1;
         read_ptr   <= read_ptr + 8'd1;
@@ -341,10 +430,6 @@ module lmc_packer #(
         rows_asked <= 8'd0;
         rows_taken <= 8'd0;
       end
-
-      read_wait <= read_take;
-      if (read_wait || row_take)
-        hold_valid <= !row_take;
     end
   end
 
@@ -353,10 +438,21 @@ module lmc_packer #(
   always @(posedge clk) begin
     if (read_take)
       read_count <= row_count;
-    if (read_wait && !row_take) begin
-      hold_data  <= rd_data;
-      hold_count <= read_count;
-    end
+  end
+
+  wire hold_clk;
+
+  lmc_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (read_wait && !row_take),
+    .rst         (rst),
+    .test_enable (scan_mode),
+    .gated_clk   (hold_clk)
+  );
+
+  always @(posedge hold_clk) begin
+    hold_data  <= rd_data;
+    hold_count <= read_count;
   end
 
   always @(posedge clk) begin

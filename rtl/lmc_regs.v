@@ -90,13 +90,31 @@ module lmc_regs (
     end
   end
 
-  always @(posedge s_axi_aclk) begin
-    if (aw_take)
-      aw_addr <= s_axi_awaddr;
-    if (w_take) begin
-      w_data <= s_axi_wdata;
-      w_strb <= s_axi_wstrb;
-    end
+  wire aw_clk;
+  wire w_clk;
+
+  lmc_clock_gate u_aw_gate (
+    .clk         (s_axi_aclk),
+    .enable      (aw_take),
+    .rst         (axi_rst),
+    .test_enable (scan_mode),
+    .gated_clk   (aw_clk)
+  );
+
+  lmc_clock_gate u_w_gate (
+    .clk         (s_axi_aclk),
+    .enable      (w_take),
+    .rst         (axi_rst),
+    .test_enable (scan_mode),
+    .gated_clk   (w_clk)
+  );
+
+  always @(posedge aw_clk)
+    aw_addr <= s_axi_awaddr;
+
+  always @(posedge w_clk) begin
+    w_data <= s_axi_wdata;
+    w_strb <= s_axi_wstrb;
   end
 
   // WRITE RESPONSE
@@ -181,6 +199,7 @@ module lmc_regs (
     .clk                 (clk),
     .rst                 (rst),
     .axi_rst             (axi_rst),
+    .scan_mode           (scan_mode),
     .ctrl_drain          (ctrl_drain),
     .drain               (drain),
     .errors_clear_toggle (errors_clear_toggle),

@@ -3,6 +3,7 @@ module lmc_regs_core (
   input             clk,
   input             rst,
   input             axi_rst,
+  input             scan_mode,
   input             ctrl_drain,
   output reg        drain,
   input             errors_clear_toggle,
@@ -70,18 +71,39 @@ module lmc_regs_core (
   end
 
   // SUPERBLOCK AND BLOCK COUNTERS
-  always @(posedge clk) begin
-    if (rst) begin
+  wire sb_status_clk;
+  wire blocks_clk;
+
+  lmc_clock_gate u_sb_status_gate (
+    .clk         (clk),
+    .enable      (sb_done),
+    .rst         (rst),
+    .test_enable (scan_mode),
+    .gated_clk   (sb_status_clk)
+  );
+
+  lmc_clock_gate u_blocks_gate (
+    .clk         (clk),
+    .enable      (blk_done),
+    .rst         (rst),
+    .test_enable (scan_mode),
+    .gated_clk   (blocks_clk)
+  );
+
+  // Scan mode keeps both gates open, so the counters test their own events
+  // as well. Without that they would count clock cycles in scan mode.
+  always @(posedge sb_status_clk) begin
+    if (rst)
       sb_status <= 32'd0;
-      blocks    <= 32'd0;
-    end else begin
-      if (sb_done) begin
-        sb_status[15:0]  <= sb_count;
-        sb_status[31:16] <= sb_status[31:16] + 16'd1;
-      end
-      if (blk_done)
-        blocks <= blocks + 32'd1;
-    end
+    else if (sb_done)
+      sb_status <= {sb_status[31:16] + 16'd1, sb_count};
+  end
+
+  always @(posedge blocks_clk) begin
+    if (rst)
+      blocks <= 32'd0;
+    else if (blk_done)
+      blocks <= blocks + 32'd1;
   end
 
   // LATENCY MONITOR

@@ -4,6 +4,7 @@ module lmc_rev_pass #(
 ) (
   input              clk,
   input              rst,
+  input              scan_mode,
 
   output     [1:0]   rev_hdr_third,
   output     [3:0]   rev_hdr_index,
@@ -176,18 +177,26 @@ module lmc_rev_pass #(
     end
   end
 
-  always @(posedge clk) begin
-    if (state == S_HEADER) begin
-      log_width   <= next_log_width;
-      log_height  <= next_log_height;
-      hdr_class   <= rev_hdr[6:5];
-      hdr_eob     <= rev_hdr[19:9];
-      hdr_last    <= rev_hdr[39];
-      hdr_skip    <= rev_hdr[42];
-      hdr_base    <= rev_hdr[51:43];
-      eob_less    <= next_less;
-      eob_log     <= next_log;
-    end
+  wire header_clk;
+
+  lmc_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (state == S_HEADER),
+    .rst         (rst),
+    .test_enable (scan_mode),
+    .gated_clk   (header_clk)
+  );
+
+  always @(posedge header_clk) begin
+    log_width  <= next_log_width;
+    log_height <= next_log_height;
+    hdr_class  <= rev_hdr[6:5];
+    hdr_eob    <= rev_hdr[19:9];
+    hdr_last   <= rev_hdr[39];
+    hdr_skip   <= rev_hdr[42];
+    hdr_base   <= rev_hdr[51:43];
+    eob_less   <= next_less;
+    eob_log    <= next_log;
   end
 
   // new item for the position pipeline

@@ -2,6 +2,7 @@
 module lmc_sram_256x128 (
   input              clk,
   input              rst,
+  input              scan_mode,
   input              ce,
   input              we,
   input      [7:0]   addr,
@@ -12,6 +13,8 @@ module lmc_sram_256x128 (
 );
 
   // BIST BUS STAGE
+  // The collar stays on the free clock. A gate enabled by one bus bit alone
+  // would miss either the start of BIST or the cleared operation at its end.
   reg [14:0] bist_q;
   always @(posedge clk) begin
     if (rst)
@@ -35,12 +38,31 @@ module lmc_sram_256x128 (
   wire [7:0]       macro_addr = bist_enable ? bist_addr : addr;
   wire [127:0] macro_wd   = bist_enable ? {128{bist_data}} : wdata;
 
+  // MACRO CLOCK
+  // The macro is clocked only in cycles that access it. ICGx1 cannot drive
+  // the macro's clock pin within the clock slew limit, so a buffer follows it.
+  wire macro_gate_clk;
+  wire macro_clk;
+
+  lmc_clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .rst         (rst),
+    .test_enable (scan_mode),
+    .gated_clk   (macro_gate_clk)
+  );
+
+  BUFx4_ASAP7_75t_L u_macro_clock_buffer (
+    .A (macro_gate_clk),
+    .Y (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
     .rd_out  (rdata),
     .addr_in (macro_addr),
     .we_in   (macro_we),
     .wd_in   (macro_wd),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce)
   );
 

@@ -196,6 +196,7 @@ module towanda_lmc #(
   lmc_ingest u_ingest (
     .clk            (clk),
     .rst            (rst),
+    .scan_mode      (scan_mode),
     .q_valid        (q_valid),
     .q_header       (q_header),
     .q_data         (q_data),
@@ -228,6 +229,7 @@ module towanda_lmc #(
   ) u_level_plane (
     .clk            (clk),
     .rst            (rst),
+    .scan_mode      (scan_mode),
     .ing_wr_en      (ing_wr_en),
     .ing_wr_third   (ing_wr_third),
     .ing_wr_addr    (ing_wr_addr),
@@ -272,6 +274,7 @@ module towanda_lmc #(
   ) u_rev_pass (
     .clk              (clk),
     .rst              (rst),
+    .scan_mode        (scan_mode),
     .rev_hdr_third    (rev_hdr_third),
     .rev_hdr_index    (rev_hdr_index),
     .rev_hdr          (rev_hdr),
@@ -300,6 +303,7 @@ module towanda_lmc #(
   lmc_fwd_pass u_fwd_pass (
     .clk             (clk),
     .rst             (rst),
+    .scan_mode       (scan_mode),
     .fwd_hdr_third   (fwd_hdr_third),
     .fwd_hdr_index   (fwd_hdr_index),
     .fwd_hdr         (fwd_hdr),
@@ -335,6 +339,7 @@ module towanda_lmc #(
   lmc_line_buffer u_line_buffer (
     .clk       (clk),
     .rst       (rst),
+    .scan_mode (scan_mode),
     .lb_ce     (lb_ce),
     .lb_we     (lb_we),
     .lb_addr   (lb_addr),
@@ -347,6 +352,7 @@ module towanda_lmc #(
   lmc_packer u_packer (
     .clk              (clk),
     .rst              (rst),
+    .scan_mode        (scan_mode),
     .fwd_blk_valid    (fwd_blk_valid),
     .fwd_blk_ready    (fwd_blk_ready),
     .fwd_blk_kind     (fwd_blk_kind),
@@ -394,6 +400,7 @@ module towanda_lmc #(
   lmc_out_buffer u_out_buffer (
     .clk            (clk),
     .rst            (rst),
+    .scan_mode      (scan_mode),
     .wr_valid       (wr_valid),
     .wr_addr        (wr_addr),
     .wr_data        (wr_data),

@@ -44,3 +44,12 @@ module DLLx1_ASAP7_75t_R (
       Q = D;
 
 endmodule
+
+module BUFx4_ASAP7_75t_L (
+  output Y,
+  input  A
+);
+
+  assign Y = A;
+
+endmodule

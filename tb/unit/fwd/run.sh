@@ -8,15 +8,16 @@ mkdir -p "$WORK"
 python3 "$ROOT/tb/unit/fwd/make_fwd_cases.py" --out "$WORK/cases" --seed 1
 python3 "$ROOT/tb/unit/fwd/make_fwd_cases.py" --out "$WORK/cases_seed2" --seed 2
 
-RTL="$ROOT/rtl/lmc_sram_256x64.v $ROOT/rtl/lmc_line_buffer.v $ROOT/rtl/lmc_fwd_lane.v \
+RTL="$ROOT/tb/cells/lmc_cell_models.v $ROOT/rtl/lmc_clock_gate.v \
+  $ROOT/rtl/lmc_sram_256x64.v $ROOT/rtl/lmc_line_buffer.v $ROOT/rtl/lmc_fwd_lane.v \
   $ROOT/rtl/lmc_fwd_sign_step.v $ROOT/rtl/lmc_fwd_merge.v $ROOT/rtl/lmc_fwd_pass.v"
 
-verilator --lint-only -Wall --top-module lmc_fwd_pass $RTL
+verilator --lint-only -Wall --top-module lmc_fwd_pass "$ROOT/tb/unit/fwd/lint.vlt" $RTL
 verilator --lint-only -Wall --top-module lmc_line_buffer "$ROOT/tb/unit/fwd/lint.vlt" \
   "$ROOT/tb/lmc_fault_pkg.sv" "$ROOT/tb/models/fakeram_256x64.v" $RTL
 
 verilator --binary --timing -j 2 --top-module tb_lmc_fwd_pass -Mdir "$WORK/obj" \
-  "$ROOT/tb/lmc_fault_pkg.sv" "$ROOT/tb/models/fakeram_256x64.v" $RTL \
+  "$ROOT/tb/unit/fwd/lint.vlt" "$ROOT/tb/lmc_fault_pkg.sv" "$ROOT/tb/models/fakeram_256x64.v" $RTL \
   "$ROOT/tb/unit/fwd/tb_lmc_fwd_pass.sv"
 
 SIM="$WORK/obj/Vtb_lmc_fwd_pass"

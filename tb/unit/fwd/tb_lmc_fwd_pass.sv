@@ -46,6 +46,7 @@ module tb_lmc_fwd_pass;
   lmc_fwd_pass u_fwd_pass (
     .clk             (clk),
     .rst             (rst),
+    .scan_mode       (1'b0),
     .fwd_hdr_third   (fwd_hdr_third),
     .fwd_hdr_index   (fwd_hdr_index),
     .fwd_hdr         (fwd_hdr),

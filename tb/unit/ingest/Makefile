@@ -2,7 +2,9 @@ ROOT  := ../../..
 BUILD ?= $(ROOT)/build/unit_ingest
 
 SOURCES := $(ROOT)/tb/lmc_fault_pkg.sv \
+           $(ROOT)/tb/cells/lmc_cell_models.v \
            $(ROOT)/tb/models/fakeram_256x128.v \
+           $(ROOT)/rtl/lmc_clock_gate.v \
            $(ROOT)/rtl/lmc_sram_256x128.v \
            $(ROOT)/rtl/lmc_ingest.v \
            $(ROOT)/rtl/lmc_level_plane.v \
@@ -18,7 +20,8 @@ DIRECT := $(BUILD)/direct/Vtb_lmc_ingest
 all: lint verilator fail-checks
 
 lint:
-	verilator --lint-only -Wall lint.vlt $(ROOT)/rtl/lmc_ingest.v
+	verilator --lint-only -Wall lint.vlt $(ROOT)/tb/cells/lmc_cell_models.v $(ROOT)/rtl/lmc_clock_gate.v \
+	  $(ROOT)/rtl/lmc_ingest.v --top-module lmc_ingest
 	verilator --lint-only -Wall lint.vlt $(ROOT)/tb/lmc_fault_pkg.sv $(ROOT)/tb/models/fakeram_256x128.v \
 	  $(ROOT)/rtl/lmc_sram_256x128.v $(ROOT)/rtl/lmc_level_plane.v --top-module lmc_level_plane -GINPUT_STAGE=1
 	verilator --lint-only -Wall lint.vlt $(ROOT)/tb/lmc_fault_pkg.sv $(ROOT)/tb/models/fakeram_256x128.v \

@@ -77,6 +77,7 @@ module tb_lmc_ingest #(
   lmc_ingest dut_ingest (
     .clk           (clk),
     .rst           (rst),
+    .scan_mode     (1'b0),
     .q_valid       (q_valid),
     .q_header      (q_header),
     .q_data        (q_data),

@@ -9,7 +9,8 @@ cd "$ROOT"
 
 python3 tb/unit/rev/make_unit_case.py --out "$WORK/cases" $CASES
 
-SOURCES="tb/lmc_fault_pkg.sv tb/models/fakeram_256x128.v rtl/lmc_sram_256x128.v
+SOURCES="tb/lmc_fault_pkg.sv tb/cells/lmc_cell_models.v tb/models/fakeram_256x128.v
+         rtl/lmc_clock_gate.v rtl/lmc_sram_256x128.v
          rtl/lmc_rev_lane.v rtl/lmc_rev_pass.v rtl/lmc_packer.v rtl/lmc_out_buffer.v
          tb/unit/rev/tb_rev_unit.sv"
 

@@ -128,7 +128,7 @@ module tb_rev_unit;
   wire [1:0]   bist_fail;
 
   lmc_rev_pass #(.LANES(LANES)) u_rev (
-    .clk (clk), .rst (rst),
+    .clk (clk), .rst (rst), .scan_mode (1'b0),
     .rev_hdr_third (rev_hdr_third), .rev_hdr_index (rev_hdr_index), .rev_hdr (rev_hdr),
     .third_ready (third_ready),
     .rev_rd_req (rev_rd_req), .rev_rd_third (rev_rd_third), .rev_rd_addr (rev_rd_addr),
@@ -141,7 +141,7 @@ module tb_rev_unit;
   );
 
   lmc_packer u_packer (
-    .clk (clk), .rst (rst),
+    .clk (clk), .rst (rst), .scan_mode (1'b0),
     .fwd_blk_valid (fwd_blk_valid), .fwd_blk_ready (fwd_blk_ready), .fwd_blk_kind (fwd_blk_kind),
     .fwd_blk_entry (fwd_blk_entry), .fwd_blk_last_sb (fwd_blk_last_sb),
     .fwd_ent_valid (fwd_ent_valid), .fwd_ent_count (fwd_ent_count), .fwd_ent_data (fwd_ent_data),
