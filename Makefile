@@ -92,14 +92,14 @@ ci:
 	$(MAKE) --no-print-directory -j 2 -Oline ci-function-groups ci-flow SIGNOFF_JOBS=$(CI_JOBS)
 
 ci-function-groups:
-	$(MAKE) --no-print-directory ci-function ci-mutants decode-check decode-check-fails
+	$(MAKE) --no-print-directory ci-function ci-mutants decode-check decode-check-fails check-gating-small
 
 ci-flow:
 	$(MAKE) --no-print-directory synth place
 	$(MAKE) --no-print-directory -j 3 -Oline early equiv-place ci-place-checks
 
 ci-place-checks:
-	$(MAKE) --no-print-directory place-check place-check-fails
+	$(MAKE) --no-print-directory place-check place-check-fails check-gating check-gating-fails
 
 ci-function:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage --out build/signoff/ci_function

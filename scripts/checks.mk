@@ -6,9 +6,10 @@ CHECK_RTL ?= rtl
 SLVT_DESIGN ?= $(firstword $(wildcard $(CHECK_DEF)) $(CHECK_NETLIST))
 
 CHECKS := check-reset check-random-start check-bist-netlist bist-table check-slvt check-util check-chains \
-  check-scan-shift scan-skew check-views view-latency decode-check
+  check-scan-shift scan-skew check-views view-latency decode-check check-gating
 CHECK_FAULTS := check-reset-fails check-random-start-fails check-bist-fails bist-table-fails check-slvt-fails \
-  check-util-fails check-scan-shift-fails chains-view-fails check-views-fails decode-check-fails
+  check-util-fails check-scan-shift-fails chains-view-fails check-views-fails decode-check-fails \
+  check-gating-fails
 
 .PHONY: check-all check-faults check-bist-rtl check-scan-shift-bench check-random-start $(CHECKS) $(CHECK_FAULTS)
 
@@ -37,6 +38,91 @@ bist-table:
 # CELL FLAVOURS
 check-slvt:
 	@python3 scripts/check_slvt.py $(SLVT_DESIGN)
+
+# CLOCK GATING
+# Every macro and every register of the listed banks must hang from a clock
+# gate. The faults are planted on GATING_NETLIST, so they mean something only
+# once that netlist passes.
+GATING_NETLIST ?= $(BIST_NETLIST)
+GATING_BANKS ?= scripts/gated_banks.txt
+GATING_FAULT_DIR ?= $(CHECK_DIR)/gating_fails
+GATING_FAULT_MACRO ?= u_line_buffer.u_sram.u_macro
+GATING_FAULT_REGISTER ?= u_regs.w_data[0]
+GATING_FAULT_SOURCE ?= u_axi_reset.u_stage1
+GATING_RUN = python3 scripts/check_gating.py
+
+.PHONY: check-gating check-gating-fails check-gating-small
+
+check-gating:
+	@mkdir -p $(CHECK_DIR)
+	@$(GATING_RUN) $(GATING_NETLIST) --banks $(GATING_BANKS) > $(CHECK_DIR)/gating.txt; status=$$?; \
+	  cat $(CHECK_DIR)/gating.txt; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS gating' $(CHECK_DIR)/gating.txt; then \
+	    grep -q '^FAIL' $(CHECK_DIR)/gating.txt || echo "FAIL not run: check_gating.py ended with status $$status"; \
+	    exit 1; \
+	  fi
+
+# The register fault takes the clock net of GATING_FAULT_SOURCE, a reset
+# synchronizer that no plan gates. An escaped net keeps the space that ends it.
+GATING_MOVE_MACRO = s/(\\\Q$$ENV{MACRO}\E\s*\([^;]*?\.clk\()[^)]*\)/$${1}clk)/s \
+  or die "no clk pin on $$ENV{MACRO}\n"
+GATING_MOVE_REGISTER = my ($$net) = /\\\Q$$ENV{SOURCE}\E(?:\$$\S*)?\s*\([^;]*?\.CLK\(\s*(\S+?)\s*\)/s \
+  or die "no CLK pin on $$ENV{SOURCE}\n"; \
+  $$net .= " " if $$net =~ /^\\/; \
+  s/(\\\Q$$ENV{REGISTER}\E(?:\$$\S*)?\s*\([^;]*?\.CLK\()[^)]*\)/$${1}$$net)/s \
+  or die "no CLK pin on $$ENV{REGISTER}\n"
+
+check-gating-fails:
+	@rm -rf $(GATING_FAULT_DIR)
+	@mkdir -p $(GATING_FAULT_DIR)
+	@$(GATING_RUN) $(GATING_NETLIST) --banks $(GATING_BANKS) > $(GATING_FAULT_DIR)/unchanged.log \
+	  || { grep '^FAIL' $(GATING_FAULT_DIR)/unchanged.log | tail -n 1; \
+	       echo "FAIL not run: $(GATING_NETLIST) itself fails the gating check"; exit 1; }
+	@grep '^PASS gating' $(GATING_FAULT_DIR)/unchanged.log
+	@MACRO='$(GATING_FAULT_MACRO)' perl -0777 -pe '$(GATING_MOVE_MACRO)' \
+	  $(GATING_NETLIST) > $(GATING_FAULT_DIR)/macro_on_root.v
+	@if cmp -s $(GATING_FAULT_DIR)/macro_on_root.v $(GATING_NETLIST); then \
+	  echo "fault macro_on_root changed nothing"; exit 1; \
+	fi
+	@if $(GATING_RUN) $(GATING_FAULT_DIR)/macro_on_root.v --banks $(GATING_BANKS) > $(GATING_FAULT_DIR)/macro_on_root.log; then \
+	  echo "gating check passed a netlist with $(GATING_FAULT_MACRO) on clk"; exit 1; \
+	fi
+	@grep -Fx 'FAIL macro $(GATING_FAULT_MACRO) clock is ungated from port clk' $(GATING_FAULT_DIR)/macro_on_root.log
+	@SOURCE='$(GATING_FAULT_SOURCE)' REGISTER='$(GATING_FAULT_REGISTER)' perl -0777 -pe '$(GATING_MOVE_REGISTER)' \
+	  $(GATING_NETLIST) > $(GATING_FAULT_DIR)/register_ungated.v
+	@if cmp -s $(GATING_FAULT_DIR)/register_ungated.v $(GATING_NETLIST); then \
+	  echo "fault register_ungated changed nothing"; exit 1; \
+	fi
+	@if $(GATING_RUN) $(GATING_FAULT_DIR)/register_ungated.v --banks $(GATING_BANKS) > $(GATING_FAULT_DIR)/register_ungated.log; then \
+	  echo "gating check passed a netlist with $(GATING_FAULT_REGISTER) on an ungated clock"; exit 1; \
+	fi
+	@grep '^FAIL bank ' $(GATING_FAULT_DIR)/register_ungated.log | grep -F ' registers ungated (first $(GATING_FAULT_REGISTER) from port '
+	@cp $(GATING_BANKS) $(GATING_FAULT_DIR)/banks_unmatched.txt
+	@echo 'register  u_nowhere.planted*  matches no register' >> $(GATING_FAULT_DIR)/banks_unmatched.txt
+	@if $(GATING_RUN) $(GATING_NETLIST) --banks $(GATING_FAULT_DIR)/banks_unmatched.txt > $(GATING_FAULT_DIR)/banks_unmatched.log; then \
+	  echo "gating check passed a bank list with a pattern that matches nothing"; exit 1; \
+	fi
+	@grep '^FAIL register pattern u_nowhere\.planted\* matches no register' $(GATING_FAULT_DIR)/banks_unmatched.log
+
+# The same faults on a small hand-written netlist, which passes today, and
+# two more: a macro clocked from a flop output and a netlist cut short.
+GATING_SMALL_DIR = $(CHECK_DIR)/gating_small
+
+check-gating-small:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-gating-fails \
+	  GATING_NETLIST=tests/cases/gating_small.v GATING_BANKS=tests/cases/gating_small_banks.txt \
+	  GATING_FAULT_DIR=$(GATING_SMALL_DIR) GATING_FAULT_MACRO=u_mem.u_macro \
+	  GATING_FAULT_REGISTER='u_mem.hold[0]' GATING_FAULT_SOURCE=u_regs.status
+	@sed 's/\.clk(\\u_mem\.clk_buf )/.clk(q[2])/' tests/cases/gating_small.v > $(GATING_SMALL_DIR)/macro_on_flop.v
+	@if $(GATING_RUN) $(GATING_SMALL_DIR)/macro_on_flop.v --banks tests/cases/gating_small_banks.txt > $(GATING_SMALL_DIR)/macro_on_flop.log; then \
+	  echo "gating check passed a macro clocked from a flop output"; exit 1; \
+	fi
+	@grep '^FAIL macro u_mem\.u_macro clock not traced to a clock port: net q\[2\] is driven by SDFH.* u_ctrl\.state' $(GATING_SMALL_DIR)/macro_on_flop.log
+	@sed '$$d' tests/cases/gating_small.v > $(GATING_SMALL_DIR)/cut_short.v
+	@if $(GATING_RUN) $(GATING_SMALL_DIR)/cut_short.v --banks tests/cases/gating_small_banks.txt > $(GATING_SMALL_DIR)/cut_short.log; then \
+	  echo "gating check passed a netlist without endmodule"; exit 1; \
+	fi
+	@grep "^FAIL parse $(GATING_SMALL_DIR)/cut_short.v:[0-9]*: expected 'endmodule'" $(GATING_SMALL_DIR)/cut_short.log
 
 # LAYOUT
 check-util:

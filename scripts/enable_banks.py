@@ -14,7 +14,7 @@ REGISTERS = {"$dff", "$dffe", "$sdff", "$sdffe", "$sdffce", "$adff", "$adffe", "
 CELL_REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICG")
 MODELS = ["tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v", "tb/cells/lmc_cell_models.v"]
-BLACKBOXES = ["fakeram_256x128", "fakeram_256x64", "ICGx1_ASAP7_75t_R", "DFFASRHQNx1_ASAP7_75t_R", "DLLx1_ASAP7_75t_R"]
+BLACKBOXES = ["fakeram_256x128", "fakeram_256x64", "ICGx1_ASAP7_75t_R", "BUFx4_ASAP7_75t_L", "DFFASRHQNx1_ASAP7_75t_R", "DLLx1_ASAP7_75t_R"]
 
 
 def fail(message):
