@@ -32,6 +32,7 @@ set macro_edge_margin 1.0
 set core_margin 2.16
 set ingest_share [expr {60.0 / 440.0}]     ;# plan's columns over its 440 um width
 set plane_channel 10.0
+set mouth_spread 8.0
 set output_channel 8.0
 set coder_share [expr {45.0 / 440.0}]
 set macro_halo 1.0
@@ -68,6 +69,7 @@ set mesh_pitch 6.0
 # PLACEMENT
 set place_density 0.60
 set channel_density 50.0
+set band_density 70.0
 set pin_face_depth 4.0
 
 # SPARES

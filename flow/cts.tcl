@@ -26,19 +26,6 @@ set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_width [expr {double([$core dx]) / $dbu}]
 
-# SRAM CLOCK PINS
-# The tree builder would put the macros on a tree of their own, clocked well
-# ahead of the registers that feed them. Their clock pins are taken off the
-# net here and joined to the register tree once it stands.
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    lappend sram_clock_pins $pin
-    $pin disconnect
-  }
-}
-
 # CORE CLOCK TRUNK
 # The trunk runs along the band between the macros and the north edge. It is
 # a binary tree laid out in x only, so every tap sees the same three wire
@@ -95,6 +82,110 @@ foreach net [$block getNets] {
   }
 }
 
+# CLOCK GATE PLACES
+# A gate placed beside its enable logic left its registers 70 to 180 ps
+# behind its clock pin. Each gate now stands at the middle of what it
+# clocks, sized by its load, so that its branch is about as deep as a leaf
+# of the free tree. A macro's gate and clock buffer stand at the macro's
+# clock pin. A gate drives its registers directly, since a tree behind it
+# added a root buffer and a level of its own.
+set gate_fanout 64
+
+proc gate_sinks {inst} {
+  set sinks {}
+  set pending [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      if {[string match BUF* [[$sink getMaster] getName]]} {
+        lappend pending [[$sink findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc place_at_middle {name iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set count [max 1 [llength $iterms]]
+  set x [expr {$x / $count / $::dbu}]
+  set y [expr {min($y / $count / $::dbu, double([$::core yMax]) / $::dbu - 2.0)}]
+  place_inst -name $name -location [list $x $y] -status PLACED
+}
+
+proc max {a b} {
+  expr {$a > $b ? $a : $b}
+}
+
+# A gate of more than 64 registers is copied, one copy for each group of
+# neighbouring registers, all on the same enable.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sinks [gate_sinks $inst]
+  set count [llength $sinks]
+  if {$count > 1} {
+    $inst swapMaster $gate_master
+  }
+  set groups [expr {($count + $gate_fanout - 1) / $gate_fanout}]
+  set sinks [lsort -real -index 0 [lmap iterm $sinks {list [lindex [$iterm getAvgXY] 1] $iterm}]]
+  set size [expr {($count + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lmap entry [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $entry 1}]
+    if {$group == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block $gate_master [$inst getName]_copy$group]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [[[$inst findITerm GCLK] getNet] getName]_copy$group]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    place_at_middle [$gate getName] $members
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      set driven [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match *u_macro_clock_buffer [$driven getName]]} {
+        place_at_middle [$driven getName] $members
+      }
+    }
+  }
+}
+
+# Buffers that synthesis put behind a gate and that now drive nothing go.
+foreach inst [$block getInsts] {
+  if {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"
+      && [llength [[[$inst findITerm Y] getNet] getITerms]] == 1} {
+    set input [[$inst findITerm A] getNet]
+    if {$input ne "NULL" && [[$input getFirstOutput] getInst] ne "NULL"
+        && [string match ICG* [[[[$input getFirstOutput] getInst] getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+  }
+}
+detailed_placement
+
 # TREES BELOW THE TAPS
 # Nets behind the clock gates and the TAP inverter get a tree only if listed.
 set tree_nets [lmap net $tap_nets {$net getName}]
@@ -102,7 +193,9 @@ lappend tree_nets s_axi_aclk tap_tck
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match ICG* $master]} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    if {[llength [gate_sinks $inst]] > $gate_fanout} {
+      lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
   } elseif {[string match INV* $master] && [[[$inst findITerm A] getNet] getName] eq "tap_tck"} {
     lappend tree_nets [[[$inst findITerm Y] getNet] getName]
   }
@@ -130,7 +223,7 @@ proc leaf_nets {root} {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
         lappend pending [[$inst findITerm Y] getNet]
-      } elseif {[is_register $inst] && $net ni $leaves} {
+      } elseif {([is_register $inst] || [[$inst getMaster] isBlock]) && $net ni $leaves} {
         lappend leaves $net
       }
     }
@@ -142,7 +235,9 @@ proc register_clock_pins {nets} {
   set pins {}
   foreach net $nets {
     foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
-      if {[get_property $pin is_register_clock]} {
+      if {[get_property $pin is_register_clock]
+          || ([get_property $pin direction] eq "input"
+              && [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]])} {
         lappend pins $pin
       }
     }
@@ -158,42 +253,56 @@ proc mean_late_arrival {pins} {
   expr {$total / max(1, [llength $pins])}
 }
 
-# The tree root of a net is the first net up the buffers that a trunk tap or
-# a port drives.
-proc tree_root {net} {
+# The path of a net up the tree: each net driven by a buffer is followed by
+# the buffer's input net, up to a port's net or a trunk tap's output. Nets
+# inside a delay chain are left out, since a gate there would load the chain.
+proc tree_path {net} {
+  set path [list $net]
   while {[llength [$net getBTerms]] == 0} {
-    set driver [lsearch -inline -all [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : ""}}] ?*]
-    if {[string match clk_tap_* [$driver getName]] || ![string match BUF* [[$driver getMaster] getName]]} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]] || [string match clk_trunk_* [$driver getName]]} {
+      break
+    }
+    if {[string match clk_tap_* [$driver getName]]} {
       break
     }
     set net [[$driver findITerm A] getNet]
+    lappend path $net
   }
-  return $net
+  lmap net $path {
+    set driver [$net getFirstOutput]
+    expr {$driver ne "NULL" && [string match clk_delay* [[$driver getInst] getName]] ? [continue] : $net}
+  }
 }
 
-# CLOCK GATES
-# Gated branches are not balanced against the free ones, so each gate moves
-# up to the root of its tree, where its own delay and the buffer behind it
-# stand for the levels that the free branches have.
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set clock_pin [$inst findITerm CLK]
-    set root [tree_root [$clock_pin getNet]]
-    $clock_pin disconnect
-    $clock_pin connect $root
-    puts "[$inst getName] on [$root getName]"
+proc net_arrival {net} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[get_property $pin direction] eq "input" && [string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
   }
+  if {[llength $arrivals] == 0} {
+    error "no clock arrival on [$net getName]"
+  }
+  tcl::mathfunc::min {*}$arrivals
+}
+
+proc gate_registers {inst} {
+  register_clock_pins [leaf_nets [[$inst findITerm GCLK] getNet]]
 }
 
 # BALANCE
-# Delay buffers go in front of a branch until its registers reach the latest
-# branch's mean arrival. Each step's gain is measured, and the chain ends once
-# what is left is under half a step. The first step is taken as the 25 ps
-# that one delay buffer added in a trial at the slow corner.
+# Delay buffers go in front of a branch until its registers reach the target
+# mean arrival. Each step's gain is measured, and the chain ends once what is
+# left is under half a step. The first step is taken as the 25 ps that one
+# delay buffer added in a trial at the slow corner. A step is taken only
+# where it overshoots by less than it would leave short.
 proc delay_loads {load_pins measured target cell step} {
   set arrival [mean_late_arrival $measured]
   set count 0
-  while {$target - $arrival > $step / 2} {
+  while {$target - $arrival > 0.6 * $step} {
     insert_buffer -buffer_cell $cell -load_pins $load_pins -buffer_name clk_delay -net_name clk_delay
     estimate_parasitics -placement
     set next [mean_late_arrival $measured]
@@ -204,20 +313,14 @@ proc delay_loads {load_pins measured target cell step} {
   return [list $count $arrival]
 }
 
-proc gate_registers {inst} {
-  register_clock_pins [leaf_nets [[$inst findITerm GCLK] getNet]]
-}
-
+# FREE BRANCHES
+# The registers outside the gates set the target: the latest tap's mean
+# arrival.
 estimate_parasitics -placement
 set branches {}
 foreach net $tap_nets {
   set tap [string range [$net getName] 0 end-4]
   lappend branches [list $tap $tap/A [register_clock_pins [leaf_nets $net]]]
-}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] in $tap_nets} {
-    lappend branches [list [$inst getName] [$inst getName]/CLK [gate_registers $inst]]
-  }
 }
 
 set target 0.0
@@ -237,9 +340,6 @@ foreach branch $branches {
 set tap_sizes {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 foreach branch $branches {
   lassign $branch name load_pin measured
-  if {![string match clk_tap_* $name]} {
-    continue
-  }
   set best {}
   foreach size $tap_sizes {
     replace_cell $name $size
@@ -254,56 +354,125 @@ foreach branch $branches {
 }
 
 # REGISTER CLOCK
-# The register clock is brought to the core tree's latency by one chain that
-# both of its branches share, the gated and the free, and the earlier branch
-# then gets a short chain of its own.
+# The register clock's free registers are brought to the core tree's target
+# by one chain at the port, which its gates share.
+estimate_parasitics -placement
 set register_net [$block findNet s_axi_aclk]
-set register_branches {}
+set register_loads {}
+set register_free {}
+set register_free_loads {}
 foreach iterm [$register_net getITerms] {
   set inst [$iterm getInst]
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set measured [gate_registers $inst]
-  } else {
-    set measured [register_clock_pins [leaf_nets [[$inst findITerm Y] getNet]]]
-  }
-  lappend register_branches [list [$inst getName]/[[$iterm getMTerm] getName] $measured]
-}
-set latest {}
-foreach branch $register_branches {
-  if {$latest eq "" || [mean_late_arrival [lindex $branch 1]] > [mean_late_arrival [lindex $latest 1]]} {
-    set latest $branch
+  lappend register_loads [$inst getName]/[[$iterm getMTerm] getName]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    lappend register_free_loads [$inst getName]/[[$iterm getMTerm] getName]
+    lappend register_free {*}[register_clock_pins [leaf_nets [[$inst findITerm Y] getNet]]]
   }
 }
-set before [mean_late_arrival [lindex $latest 1]]
-lassign [delay_loads [lmap branch $register_branches {lindex $branch 0}] [lindex $latest 1] $target BUFx2_ASAP7_75t_R 25.0] count after
-puts [format "%-32s %5d registers %6.1f -> %6.1f ps, %d delay buffers" s_axi_aclk [llength [lindex $latest 1]] $before $after $count]
-foreach branch $register_branches {
-  if {$branch ne $latest} {
-    lassign $branch load_pin measured
-    set before [mean_late_arrival $measured]
-    lassign [delay_loads $load_pin $measured $target BUFx4_ASAP7_75t_L 25.0] count after
-    puts [format "%-32s %5d registers %6.1f -> %6.1f ps, %d delay buffers" $load_pin [llength $measured] $before $after $count]
-  }
-}
+set before [mean_late_arrival $register_free]
+lassign [delay_loads $register_loads $register_free $target BUFx2_ASAP7_75t_R 25.0] count after
+puts [format "%-32s %5d registers %6.1f -> %6.1f ps, %d delay buffers" s_axi_aclk [llength $register_free] $before $after $count]
 
-# SRAMS ON THE REGISTER TREE
-# Each macro takes the leaf net of the core tree whose driver is nearest to
-# its clock pin.
-set core_leaves [concat {*}[lmap net $tap_nets {leaf_nets $net}]]
-foreach pin $sram_clock_pins {
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set best {}
-  foreach net $core_leaves {
-    lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $net $distance]
+# CLOCK GATES
+# The tree builder hangs each gate at a leaf, so a gate's registers come
+# later than the free ones by the gate's delay. Should some gate be late
+# even from the top of its tap, the free registers of every tap and of the
+# register tree are first delayed to it by a chain ahead of their own trees.
+# A gate that is late then moves up its tree to the lowest net from which
+# its registers reach the target, which also leaves its enable as much of
+# the cycle as it can, and delay buffers take up the rest.
+proc gate_list {block} {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
     }
   }
-  $pin connect [lindex $best 0]
-  puts [format "%s clock on %s, %.1f um from its driver" [[$pin getInst] getName] \
-    [[lindex $best 0] getName] [expr {[lindex $best 1] / $dbu}]]
+  return $gates
 }
+
+estimate_parasitics -placement
+set gates [gate_list $block]
+set gate_margin 5.0
+set gate_target $target
+set depths {}
+foreach inst $gates {
+  set measured [gate_registers $inst]
+  if {[llength $measured] == 0} {
+    error "[$inst getName] drives no register or macro"
+  }
+  set built [mean_late_arrival $measured]
+  set clock_pin [$inst findITerm CLK]
+  set depth [expr {$built - [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+  dict set depths [$inst getName] $depth
+  set top [lindex [tree_path [$clock_pin getNet]] end]
+  set gate_target [expr {max($gate_target, [net_arrival $top] + $depth + $gate_margin)}]
+  puts [format "%-44s %5d registers, built %6.1f ps, %5.1f ps behind its clock pin" \
+    [$inst getName] [llength $measured] $built $depth]
+}
+puts [format "gated tree target %.1f ps" $gate_target]
+
+if {$gate_target > $target + $gate_margin} {
+  set target $gate_target
+  foreach net $tap_nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    set measured [register_clock_pins [leaf_nets $net]]
+    set before [mean_late_arrival $measured]
+    lassign [delay_loads $loads $measured $target BUFx4_ASAP7_75t_L 25.0] count after
+    puts [format "%-32s %5d registers %6.1f -> %6.1f ps, %d delay buffers" [$net getName] [llength $measured] $before $after $count]
+  }
+  set before [mean_late_arrival $register_free]
+  lassign [delay_loads $register_free_loads $register_free $target BUFx2_ASAP7_75t_R 25.0] count after
+  puts [format "%-32s %5d registers %6.1f -> %6.1f ps, %d delay buffers" s_axi_aclk [llength $register_free] $before $after $count]
+}
+
+estimate_parasitics -placement
+set moves {}
+foreach inst $gates {
+  set clock_pin [$inst findITerm CLK]
+  set depth [dict get $depths [$inst getName]]
+  if {[mean_late_arrival [gate_registers $inst]] <= $target + $gate_margin} {
+    continue
+  }
+  set path [tree_path [$clock_pin getNet]]
+  set chosen [lindex $path end]
+  foreach net $path {
+    if {[net_arrival $net] + $depth <= $target - $gate_margin} {
+      set chosen $net
+      break
+    }
+  }
+  if {$chosen ne [$clock_pin getNet]} {
+    lappend moves [list $clock_pin $chosen]
+  }
+}
+foreach move $moves {
+  lassign $move clock_pin chosen
+  $clock_pin disconnect
+  $clock_pin connect $chosen
+}
+puts "[llength $moves] of [llength $gates] gates moved up their trees"
+
+# The delay buffers of a gate stand in front of its clock pin, where one
+# step is the same small delay whatever the gate drives.
+estimate_parasitics -placement
+set late_gates 0
+foreach inst $gates {
+  set measured [gate_registers $inst]
+  set before [mean_late_arrival $measured]
+  lassign [delay_loads [$inst getName]/CLK $measured $target BUFx2_ASAP7_75t_L 25.0] count after
+  if {abs($after - $target) > 12.5} {
+    incr late_gates
+  }
+  puts [format "%-44s on %-28s %5d registers %6.1f -> %6.1f ps, %d delay buffers" [$inst getName] \
+    [[[$inst findITerm CLK] getNet] getName] [llength $measured] $before $after $count]
+}
+puts [format "%d of %d gates more than 12.5 ps from the target of %.1f ps" $late_gates [llength $gates] $target]
 
 # TIMING REPAIR
 # Port budgets count from the mean arrival of the built tree, so the

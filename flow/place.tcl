@@ -15,7 +15,9 @@ set_routing_layers -signal M2-$signal_top_layer -clock M2-$signal_top_layer
 # route. Each gap between two macros of a group is held to half density,
 # from the macros' foot up to the core's north edge, since the channel's
 # nets turn into the north band at its mouth and a full mouth overflowed
-# there by a track.
+# there by a track. Above the macros the hold reaches a few microns past
+# each side of the mouth, since the macros' clock gates and hold buffers
+# gather there and a full band overflowed by a track beside the mouth.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_top [[$block getCoreArea] yMax]
@@ -34,8 +36,30 @@ foreach left [lrange $macro_boxes 0 end-1] right [lrange $macro_boxes 1 end] {
     set blockage [odb::dbBlockage_create $block [lindex $left 2] $bottom [lindex $right 0] $core_top]
     $blockage setSoft
     $blockage setMaxDensity $channel_density
+    set top [expr {max([lindex $left 3], [lindex $right 3])}]
+    set spread [expr {round($mouth_spread * $dbu)}]
+    set blockage [odb::dbBlockage_create $block [expr {[lindex $left 2] - $spread}] $top \
+      [expr {[lindex $right 0] + $spread}] $core_top]
+    $blockage setSoft
+    $blockage setMaxDensity $channel_density
   }
 }
+
+# NORTH BAND
+# The band between the level plane's macros and the north edge holds the
+# plane's pin-side logic, its clock gates and the hold buffers of the macro
+# inputs, and with the channel mouths held it overflowed its horizontal
+# tracks beside them. The whole band above the plane is held a little below
+# the global density.
+set plane_boxes [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] && [string match u_level_plane.* [$inst getName]] ? [$inst getBBox] : [continue]}
+}]
+set band_left [tcl::mathfunc::min {*}[lmap box $plane_boxes {$box xMin}]]
+set band_right [tcl::mathfunc::max {*}[lmap box $plane_boxes {$box xMax}]]
+set band_bottom [tcl::mathfunc::max {*}[lmap box $plane_boxes {$box yMax}]]
+set blockage [odb::dbBlockage_create $block $band_left $band_bottom $band_right $core_top]
+$blockage setSoft
+$blockage setMaxDensity $band_density
 
 # PIN FACES
 # A macro whose pins face open ground, rather than a channel, had the cells

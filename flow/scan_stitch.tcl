@@ -294,13 +294,21 @@ proc mend_chain_branches {} {
     set input_net [[[lindex $flops 0] findITerm SI] getNet]
 
     # Repair may have buffered the port wires, so the output is traced back
-    # from the port to the pin on the last flop's own net. The buffers at
-    # both ends of the chain follow its new first and last flops.
+    # from the port to the pin on the last flop's own net. The trace stops
+    # at a net that also feeds logic, since a repair buffer of the last
+    # flop's output may serve the chain and the design at once, and moving
+    # that buffer's input would hand the design another flop. The buffers
+    # at both ends of the chain follow its new first and last flops.
     set tail_net [[[lindex $flops end] findITerm QN] getNet]
     set output_pin [$block findBTerm "scan_out\[$chain\]"]
     set output_buffer {}
     while {[$output_pin getNet] ne $tail_net} {
-      set output_buffer [net_driver [$output_pin getNet]]
+      set net [$output_pin getNet]
+      set loads [expr {[llength [$net getBTerms]] + [llength [lsearch -all [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]}]
+      if {$loads > 1} {
+        break
+      }
+      set output_buffer [net_driver $net]
       if {$output_buffer eq {} || ![regexp {^(BUF|INV)} [[$output_buffer getMaster] getName]]} {
         error "scan_out\[$chain\] no longer leads back to its chain"
       }
