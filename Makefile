@@ -21,7 +21,7 @@ include scripts/measure.mk
 include scripts/power.mk
 
 .DEFAULT_GOAL := synth
-.PHONY: synth synth-lanes6 synth-lanes8 synth-gating equiv equiv-place early bench ci ci-function-groups ci-flow ci-place-checks ci-function ci-mutants signoff views views-checksums validate
+.PHONY: synth synth-lanes6 synth-lanes8 synth-gating equiv equiv-place equiv-final early bench ci ci-function-groups ci-flow ci-place-checks ci-function ci-mutants signoff views views-checksums validate
 
 # SYNTHESIS
 # The netlist for layout keeps the RTL's lane count. Trials with another
@@ -57,6 +57,11 @@ equiv: $(NETLIST) $(EQUIV_SCRIPT)
 equiv-place: $(NETLIST) $(PLACE_DIR)/towanda_lmc.def $(EQUIV_SCRIPT)
 	$(EQUIV_SCRIPT) $(SYNTH_DIR) build/equiv/place $(PLACE_DIR)/towanda_lmc.def
 
+# The final netlist holds the tree's copies of the clock gates and its delay
+# buffers, so it is compared too.
+equiv-final: $(NETLIST) $(FINAL_DIR)/towanda_lmc.def $(EQUIV_SCRIPT)
+	$(EQUIV_SCRIPT) $(SYNTH_DIR) build/equiv/final $(FINAL_DIR)/towanda_lmc.def
+
 # SIGN-OFF
 validate:
 	$(SIGNOFF) validate $(SIGNOFF_CONFIG)
@@ -75,6 +80,7 @@ signoff: bumps-check $(NETLIST) $(FINAL_DIR)/towanda_lmc.def $(FINAL_DIR)/towand
 	@rm -f build/signoff/command_failed
 	$(SIGNOFF_RUN) --record || touch build/signoff/command_failed
 	$(MAKE) check-all CHECK_DEF=$(FINAL_DIR)/towanda_lmc.def BIST_NETLIST=$(FINAL_DIR)/towanda_lmc.v
+	$(MAKE) equiv-final
 	@test ! -e build/signoff/command_failed
 
 # HAND-OFF VIEWS

@@ -6,10 +6,10 @@ CHECK_RTL ?= rtl
 SLVT_DESIGN ?= $(firstword $(wildcard $(CHECK_DEF)) $(CHECK_NETLIST))
 
 CHECKS := check-reset check-random-start check-bist-netlist bist-table check-slvt check-util check-chains \
-  check-scan-shift scan-skew check-views view-latency decode-check check-gating
+  check-scan-shift scan-skew check-views view-latency decode-check check-gating lef-pins
 CHECK_FAULTS := check-reset-fails check-random-start-fails check-bist-fails bist-table-fails check-slvt-fails \
   check-util-fails check-scan-shift-fails chains-view-fails check-views-fails decode-check-fails \
-  check-gating-fails
+  check-gating-fails lef-pins-fails
 
 .PHONY: check-all check-faults check-bist-rtl check-scan-shift-bench check-random-start $(CHECKS) $(CHECK_FAULTS)
 
@@ -123,6 +123,28 @@ check-gating-small:
 	  echo "gating check passed a netlist without endmodule"; exit 1; \
 	fi
 	@grep "^FAIL parse $(GATING_SMALL_DIR)/cut_short.v:[0-9]*: expected 'endmodule'" $(GATING_SMALL_DIR)/cut_short.log
+
+# PINS
+# The LEF's pin sections must equal release 1.2's, which the reference holds
+# as written by the same script from release 1.2's LEF.
+LEF_PINS_REFERENCE ?= tests/fixtures/release_1_2_lef_pins.txt
+LEF_PINS_DIR = $(CHECK_DIR)/lef_pins
+
+.PHONY: lef-pins lef-pins-fails
+lef-pins: $(VIEWS_DIR)/towanda_lmc.lef
+	@python3 scripts/lef_pins.py $(VIEWS_DIR)/towanda_lmc.lef --reference $(LEF_PINS_REFERENCE)
+
+lef-pins-fails: $(VIEWS_DIR)/towanda_lmc.lef
+	@mkdir -p $(LEF_PINS_DIR)
+	@sed '0,/^    PORT$$/!{0,/RECT/s/RECT  *\([0-9.]*\) /RECT  1\1 /}' $(VIEWS_DIR)/towanda_lmc.lef > $(LEF_PINS_DIR)/moved.lef
+	@if cmp -s $(LEF_PINS_DIR)/moved.lef $(VIEWS_DIR)/towanda_lmc.lef; then echo "fault moved_pin changed nothing"; exit 1; fi
+	@if python3 scripts/lef_pins.py $(LEF_PINS_DIR)/moved.lef --reference $(LEF_PINS_REFERENCE) > $(LEF_PINS_DIR)/moved.log; then \
+	  echo "pin check passed a LEF with a moved pin"; exit 1; fi
+	@grep -m 1 '^FAIL pin ' $(LEF_PINS_DIR)/moved.log
+	@awk '/^  PIN scan_in\[3\]$$/ {skip = 1} !skip {print} /^  END scan_in\[3\]$$/ {skip = 0}' $(VIEWS_DIR)/towanda_lmc.lef > $(LEF_PINS_DIR)/missing.lef
+	@if python3 scripts/lef_pins.py $(LEF_PINS_DIR)/missing.lef --reference $(LEF_PINS_REFERENCE) > $(LEF_PINS_DIR)/missing.log; then \
+	  echo "pin check passed a LEF without scan_in[3]"; exit 1; fi
+	@grep '^FAIL pin scan_in\[3\] is missing' $(LEF_PINS_DIR)/missing.log
 
 # LAYOUT
 check-util:

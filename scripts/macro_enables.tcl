@@ -87,6 +87,17 @@ foreach macro [lsort $macros] {
       break
     }
   }
+  # A gated macro's enable also meets its clock gate, which sees the clock
+  # earlier than the macro does.
+  set gate_pin [get_pins -quiet ${wrapper}u_macro_gate.u_icg/ENA]
+  if {$gate_pin ne ""} {
+    set gate_paths [find_timing_paths -to $gate_pin -path_delay max]
+    if {[llength $gate_paths] == 0} {
+      lappend missing "$macro (gate)"
+    } else {
+      lappend lines [format "ENABLE %-36s gate        %s" $macro [describe [lindex $gate_paths 0] $macro]]
+    }
+  }
   foreach line $lines {
     puts $line
     puts $report $line
