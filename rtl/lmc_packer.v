@@ -95,10 +95,10 @@ module lmc_packer #(
 
   // BLOCK RECORDS
   wire [18:0] record_slot [0:3];
-  reg [2:0]  pushed;
-  reg [2:0]  started;
-  reg [2:0]  popped;
-  wire       record_pop;
+  reg  [2:0]  pushed;
+  reg  [2:0]  started;
+  reg  [2:0]  popped;
+  wire        record_pop;
 
   wire [2:0]  record_used  = pushed - popped;
   wire        record_any   = (record_used != 3'd0);
@@ -188,10 +188,10 @@ module lmc_packer #(
 
   // forward entry count of each finished block
   wire [11:0] total_slot [0:3];
-  reg [1:0]  total_head;
-  reg [1:0]  total_tail;
-  reg [2:0]  total_used;
-  wire       total_pop;
+  reg  [1:0]  total_head;
+  reg  [1:0]  total_tail;
+  reg  [2:0]  total_used;
+  wire        total_pop;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -268,7 +268,7 @@ module lmc_packer #(
   );
 
   // The pointer keeps its own enable, because scan mode opens the gate in
-  // every cycle and it must not run ahead of read_ptr.
+  // every cycle and the pointer must stay in step with read_ptr.
   always @(posedge write_ptr_clk) begin
     if (rst)
       write_ptr <= 8'd0;

@@ -90,8 +90,8 @@ module lmc_regs_core (
     .gated_clk   (blocks_clk)
   );
 
-  // Scan mode keeps both gates open, so the counters test their own events
-  // as well. Without that they would count clock cycles in scan mode.
+  // The counters keep their own events, because scan mode holds both gates
+  // open and they would otherwise count clock cycles.
   always @(posedge sb_status_clk) begin
     if (rst)
       sb_status <= 32'd0;
