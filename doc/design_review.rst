@@ -9,8 +9,7 @@ The second table holds the cases of a later review of the same plan, and
 the third those of a review of the release 1.2 change (plan, ECO for
 release 1.2) before its script was written. The fourth holds the cases of
 a review of the release 1.3 power-recovery plan. Its fixes are part of the
-release 1.3 work, and apart from P1 the runs that will cover them belong to
-the power work, which has not started; the last column names them.
+release 1.3 work, and the last column names the runs that cover them.
 
 .. list-table:: First review
    :header-rows: 1
@@ -180,19 +179,19 @@ the power work, which has not started; the last column names them.
      - A BIST collar gate enabled by ``bist_bus[0]`` never loads the cleared operation at the end of BIST, so the macro stays steered to BIST and the traffic after BIST misses it. Enabled by ``bist_q[0]`` it never opens for the start and ``bist_fault`` reads no flag.
      - serious
      - The collars stay ungated or are gated by ``bist_bus[0] | bist_q[0]``.
-     - to be shown by the power work's runs: bench runs ``bist`` and ``bist_fault`` on the gated RTL, and BIST on its final netlist (own check)
+     - The collars stay on the free clock (plan, changes after the freeze). Bench runs ``bist`` and ``bist_fault`` on the gated RTL, and BIST on the final netlist with a stuck bit planted in each macro (own checks ``check-bist-netlist`` and ``bist-table`` in the release run)
    * - P3
      - Eight of the nine macro enables are combinational (level plane without its input stage, output buffer write valid or read request), and a gate at its tap sees the clock early. The clock-gate setup at SS is 55 to 70 ps. The input stage would add a cycle to a latency already at its bound of 8.
      - moderate
      - Gating checks are reported at the final places in every mode and corner, and an enable that fails is formed a cycle earlier.
-     - to be shown by the power work's sign-off run (gating slack in every mode). The enables' setup slack at SS today is in ``runs/power_01.rst``
+     - The sign-off command's slack check (gating items in every mode and corner) in the release run, and the enable slack at each macro's gate at SS (``make macro-enables``, ``runs/power_02.rst``). The clock-tree stage hangs each gate as low in the tree as its registers allow, which leaves its enable as much of the cycle as it can
    * - P4
      - ``ICGx1`` gives about 220 ps slew at TT into the 25 fF macro clock pin (limit 60 ps), and the clock-tree stage detaches every macro clock pin and joins it to the register tree, which would bypass the gate.
      - moderate
      - A clock gate and a clock buffer for each macro, and the macros stay on their gated nets in the clock tree.
-     - to be shown by the power work's sign-off run (clock-pin slew at TT, equivalence of the final and synthesized netlists) and an own count of the macros behind a gate
+     - The sign-off command's clock-pin slew at TT in the release run, and ``make check-gating`` on the final netlist, which fails when a macro clock pin is on the ungated tree (seen to fail on the netlists before gating and on planted faults). The equivalence check compares the RTL, the synthesized and the placed netlists, before the tree is built
    * - P5
      - The SRAM saving was understated (-10 to -14 mW against about -20 mW recomputed), so the plan's low end (102.6 mW) missed its own goal, and macro leakage was counted twice.
      - moderate
      - Estimates recomputed (90 to 93 mW in all), and the goal of 100.0 mW stays.
-     - the power split of the start point (``runs/power_01.rst``), and the power work's record, with the split before and after
+     - The power split of the start point (``runs/power_01.rst``) and after gating (``runs/power_02.rst``), before and after side by side, and the power goal of the release configuration

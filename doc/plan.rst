@@ -475,9 +475,22 @@ raw macro outputs, cross a group.
 
 The clock trunk starts under the ``clk`` pin and runs east and west along
 the north band to eight taps, and the tree builder works below the taps.
-The taps are balanced to within 10 ps, and the SRAM clock pins hang on the
-register tree. ``s_axi_aclk`` is a small tree in the north-west corner,
-delayed to the core tree's latency there.
+The taps are balanced to within 10 ps. ``s_axi_aclk`` is a small tree in
+the north-west corner, delayed to the core tree's latency there.
+
+From release 1.3 each SRAM clock pin hangs behind its wrapper's clock gate
+and a BUFx4, and rarely loaded register banks hang behind gates of their
+own. Before the tree is built, the clock-tree stage places each gate at the
+middle of what it clocks (a macro's gate and buffer at the macro's clock
+pin), copies a gate of more than 64 registers once for each group of 64
+neighbours, and sizes the banks' gates to ICGx5 so that each drives its registers
+directly. The tree builder then hangs the gates at its leaves, where their
+registers come later than the free ones by the gate's own delay. A gate that
+is late moves up its tree to the lowest net from which its registers reach
+the target, which also leaves its enable as much of the cycle as it can,
+and gates that come early get delay buffers in front of their clock pin.
+Should a gate be late even from the top of its tap, the free registers of
+every tap are first delayed to it by a chain ahead of their own trees.
 
 Spare cells
 ~~~~~~~~~~~
@@ -628,6 +641,24 @@ Changes after the freeze, each with its report (``runs/synth_02.rst``):
 - Release 1.3 reads version 3 (``ID`` 0x544C_4D03, IDCODE 0x37A4_C001),
   because its new placement gives new scan chains and the tester picks the
   chain view by the version field (test protocol, "Releases").
+- Release 1.3 clocks each SRAM macro only in the cycles that access it.
+  The wrapper's ``lmc_clock_gate`` takes the steered ``ce`` (functional or
+  BIST) as its enable and drives the macro's clock pin through a BUFx4,
+  because the gate alone cannot drive the pin within the clock slew limit.
+  The BIST collars stay on the free clock, since a gate on one bus bit
+  alone would miss either the start of BIST or the cleared operation at its
+  end. The two output banks have one gate each, because each gate sits
+  beside its own macro and the BIST collars steer each bank's enable apart.
+- Release 1.3 also gates the register banks of 8 or more flops that load in
+  under 5% of the workload's cycles: 103 new gates (header slots, staging
+  entries, ingest FIFO rows, forward-pass windows, held words and left
+  units, packer rows, records and hold word, register write data and
+  others), with their hold multiplexers removed. With the register bank's
+  and the BIST sequencer's gates, 8,736 of the 16,736 flops of synthesis
+  hang behind a gate. The bank list and the
+  gates are in ``scripts/gated_banks.txt`` and the output of ``make
+  check-gating``. Every gate's test enable is scan mode and every gate opens
+  under its domain's reset.
 
 ECO for release 1.2
 -------------------
