@@ -180,8 +180,10 @@ Scan mode
 
 Scan mode is on from edge 11 of an IR scan that loads SCAN_MODE (0100),
 and stays on while that instruction is current. The tester then stops TCK
-low in Run-Test/Idle and keeps ``tap_trst_n`` high. Scan mode opens both
-clock gates of the core, and every scan flop then sees every pulse.
+low in Run-Test/Idle and keeps ``tap_trst_n`` high. Scan mode opens every
+clock gate of the core (the test enable of each ``lmc_clock_gate`` is scan
+mode), the nine macro gates and the bank gates of release 1.3 included, and
+every scan flop and macro then sees every pulse.
 
 Clocks and ports
 ~~~~~~~~~~~~~~~~
@@ -258,7 +260,8 @@ Outside the chains
 - ``u_mbist.u_request_sync.meta`` is a plain flop on ``clk``. It samples
   the BIST request, which the TAP reset has cleared, and holds 0 after the
   first pulse.
-- The nine SRAM macros are clocked by every shift and capture pulse. Their
+- The nine SRAM macros are clocked by every shift and capture pulse
+  through their open gates. Their
   enables, addresses and data come from scan flops through logic, and
   shifting and capture can write them. Their read data must be taken as
   unknown, and their contents are undefined after scan.

@@ -37,3 +37,4 @@ release_1_0_1,signoff,88.5,0.0,13.7,0,0,13159,6cf23e1
 release_1_1,signoff,107.8,0.0,13.4,0,0,13270,981dfd9
 release_1_2,signoff,107.8,0.0,13.4,0,0,13270,df25798
 power_01,finish,78.6,0.0,13.1,,0,,675bedc
+power_02,finish,68.3,0.0,9.7,,0,,fb42141
