@@ -98,7 +98,7 @@ ci:
 	$(MAKE) --no-print-directory -j 2 -Oline ci-function-groups ci-flow SIGNOFF_JOBS=$(CI_JOBS)
 
 ci-function-groups:
-	$(MAKE) --no-print-directory ci-function ci-mutants decode-check decode-check-fails check-gating-small
+	$(MAKE) --no-print-directory ci-function ci-mutants decode-check decode-check-fails check-gating-small mutant-proofs mutant-proofs-fails
 
 ci-flow:
 	$(MAKE) --no-print-directory synth place

@@ -6,10 +6,10 @@ CHECK_RTL ?= rtl
 SLVT_DESIGN ?= $(firstword $(wildcard $(CHECK_DEF)) $(CHECK_NETLIST))
 
 CHECKS := check-reset check-random-start check-bist-netlist bist-table check-slvt check-util check-chains \
-  check-scan-shift scan-skew check-views view-latency decode-check check-gating lef-pins
+  check-scan-shift scan-skew check-views view-latency decode-check check-gating lef-pins mutant-proofs
 CHECK_FAULTS := check-reset-fails check-random-start-fails check-bist-fails bist-table-fails check-slvt-fails \
   check-util-fails check-scan-shift-fails chains-view-fails check-views-fails decode-check-fails \
-  check-gating-fails lef-pins-fails
+  check-gating-fails lef-pins-fails mutant-proofs-fails
 
 .PHONY: check-all check-faults check-bist-rtl check-scan-shift-bench check-random-start $(CHECKS) $(CHECK_FAULTS)
 
@@ -145,6 +145,26 @@ lef-pins-fails: $(VIEWS_DIR)/towanda_lmc.lef
 	@if python3 scripts/lef_pins.py $(LEF_PINS_DIR)/missing.lef --reference $(LEF_PINS_REFERENCE) > $(LEF_PINS_DIR)/missing.log; then \
 	  echo "pin check passed a LEF without scan_in[3]"; exit 1; fi
 	@grep '^FAIL pin scan_in\[3\] is missing' $(LEF_PINS_DIR)/missing.log
+
+# MUTANT PROOFS
+# Three mutants that survive the bench change no output. The sign-off command's
+# prover cannot model the RTL's memories and leaves every survivor untried,
+# so these proofs stand in for it.
+.PHONY: mutant-proofs mutant-proofs-fails
+mutant-proofs:
+	@python3 scripts/mutant_proofs.py --rtl $(CHECK_RTL) --out $(CHECK_DIR)/mutant_proofs
+
+mutant-proofs-fails:
+	@mkdir -p $(CHECK_DIR)
+	@if python3 scripts/mutant_proofs.py --rtl $(CHECK_RTL) --out $(CHECK_DIR)/mutant_proofs_wide --widest 7 \
+	  > $(CHECK_DIR)/mutant_proofs_wide.txt 2>&1; then echo "column bound proved for a log width of 7"; exit 1; fi
+	@grep '^FAIL column bound' $(CHECK_DIR)/mutant_proofs_wide.txt
+	@if python3 scripts/mutant_proofs.py --rtl $(CHECK_RTL) --out $(CHECK_DIR)/mutant_proofs_enable --collar-reset "15'h0001" \
+	  > $(CHECK_DIR)/mutant_proofs_enable.txt 2>&1; then echo "collar reset proved with the enable bit set"; exit 1; fi
+	@grep '^FAIL collar reset' $(CHECK_DIR)/mutant_proofs_enable.txt
+	@if python3 scripts/mutant_proofs.py --rtl $(CHECK_RTL) --out $(CHECK_DIR)/mutant_proofs_row --row-bit 3 \
+	  > $(CHECK_DIR)/mutant_proofs_row.txt 2>&1; then echo "left room proved without row bit 3"; exit 1; fi
+	@grep '^FAIL left room' $(CHECK_DIR)/mutant_proofs_row.txt
 
 # LAYOUT
 check-util:
