@@ -55,9 +55,16 @@ them apart by the identifiers:
 Driver code that polls ``STATUS`` for errors must read ``ID`` first and
 fall back to reading ``ERRORS`` on release 1.1 parts.
 
-Release 1.3, a power-recovery revision that is not released yet, will
-read 0x544C_4D03 in ``ID`` and 0x37A4_C001 in IDCODE (version 3), with
-``STATUS.ERROR`` as in release 1.2. It has a new placement and new chains.
+Release 1.3 is a power-recovery revision built by the whole flow from RTL.
+It reads 0x544C_4D03 in ``ID`` and 0x37A4_C001 in IDCODE (version 3), with
+``STATUS.ERROR`` as in release 1.2, and it keeps the function, registers,
+ports, outline, pin placement, power grid and spare grid of release 1.2.
+Each SRAM macro is clocked only in the cycles that access it, and the
+register banks that load rarely sit behind clock gates, which takes the
+workload's power at TT from 115.4 to 84.2 mW (``runs/power_02.rst``). It
+has a new placement, a new clock tree and new chains, so its timing views
+and chain view replace release 1.2's. Its release run and verdict are in
+``runs/release_1_3.rst``.
 
 Outline and pins
 ----------------
@@ -188,7 +195,12 @@ modes the tester drives both at the same 100 MHz.
 
 Each port drives a tree of its own. The core trunk runs from a root buffer
 under the ``clk`` pin to eight taps, and the register clock tree was
-delayed to the core tree's latency at the slow corner. The insertion delay
+delayed to the core tree's latency at the slow corner. From release 1.3 the
+nine SRAM clock pins and 8,737 flops hang behind 194 clock gates inside the
+block (one per macro, the banks' gates and the copies that the clock-tree
+stage makes of the large ones). The gates are balanced to the free
+registers' latency, every gate opens under its domain's reset and in scan
+mode, and none of them needs anything from the chip. The insertion delay
 below was taken from the built tree with one corner loaded at a time, under
 the functional constraints and the extracted SPEF, with the SDC's 5%
 derates (``scripts/clock_latency.tcl``, ``make view-latency``). The mean is
