@@ -57,6 +57,7 @@ set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
 set north_west_share 0.15
 set clock_pin_span 20.0
+set frozen_pins [file join [file dirname [file dirname [file normalize [info script]]]] tests fixtures release_1_2_lef_pins.txt]
 
 # POWER GRID
 set signal_top_layer M7

@@ -27,7 +27,7 @@ $(FLOORPLAN_DIR)/towanda_lmc.odb: flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST)
 $(FLOORPLAN_DIR)/towanda_lmc_scan.odb: flow/scan_swap.tcl $(FLOORPLAN_DIR)/towanda_lmc.odb
 	$(call run_stage,scan_swap,$(FLOORPLAN_DIR)/scan_swap.log,$(FUNC_SDC),func)
 
-$(FLOORPLAN_DIR)/towanda_lmc_pins.odb: flow/pins.tcl $(FLOORPLAN_DIR)/towanda_lmc_scan.odb
+$(FLOORPLAN_DIR)/towanda_lmc_pins.odb: flow/pins.tcl $(FLOORPLAN_DIR)/towanda_lmc_scan.odb tests/fixtures/release_1_2_lef_pins.txt
 	$(call run_stage,pins,$(FLOORPLAN_DIR)/pins.log,$(FUNC_SDC),func)
 
 $(FLOORPLAN_DIR)/towanda_lmc_pdn.odb: flow/pdn.tcl $(FLOORPLAN_DIR)/towanda_lmc_pins.odb

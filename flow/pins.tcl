@@ -3,41 +3,44 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build_dir/floorplan/${design}_scan.odb
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set die_width [expr {double([$die dx]) / $dbu}]
 
-# EDGES BY INTERFACE
-# West takes the quantizer link and east the coder link. Registers, TAP and
-# scan share the west end of the north edge, and the core clock and reset
-# enter at its middle, where the trunk starts.
-set members [dict create west {} east {} north_west {} north_mid {}]
+# FROZEN PINS
+# Release 1.3 keeps release 1.2's pins. Each signal port goes to the layer
+# and shape that release 1.2's abstract gives it, as the pin list written
+# from that abstract holds them.
+set shapes [dict create]
+set handle [open $frozen_pins]
+set name {}
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^PIN (\S+)$} $line -> name]} {
+    continue
+  }
+  if {[regexp {^  LAYER (\S+) ;$} $line -> layer]} {
+    dict set shapes $name layer $layer
+  } elseif {[regexp {^  RECT (\S+) (\S+) (\S+) (\S+) ;$} $line -> x1 y1 x2 y2]} {
+    if {[dict exists $shapes $name rect]} {
+      dict set shapes $name rects 2
+    }
+    dict set shapes $name rect [list $x1 $y1 $x2 $y2]
+  }
+}
+close $handle
+
+set placed 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  set edge {}
-  dict for {group pattern} $pin_edges {
-    if {[regexp $pattern $name]} {
-      set edge $group
-      break
-    }
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
   }
-  if {$edge eq {}} {
-    error "port $name belongs to no edge of the floorplan"
+  if {![dict exists $shapes $name rect] || [dict exists $shapes $name rects]} {
+    error "port $name has no single frozen shape in $frozen_pins"
   }
-  dict lappend members $edge $name
+  lassign [dict get $shapes $name rect] x1 y1 x2 y2
+  place_pin -pin_name $name -layer [dict get $shapes $name layer] \
+    -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -force_to_die_boundary
+  incr placed
 }
-
-set north_west_end [expr {$north_west_share * $die_width}]
-set middle [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [dict get $members west] -region left:*
-set_io_pin_constraint -pin_names [dict get $members east] -region right:*
-set_io_pin_constraint -pin_names [dict get $members north_west] -region top:0-$north_west_end
-set_io_pin_constraint -pin_names [dict get $members north_mid] \
-  -region top:[expr {$middle - $clock_pin_span / 2}]-[expr {$middle + $clock_pin_span / 2}]
-dict for {group names} $members {
-  puts "PINS $group [llength $names]"
-}
-
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 2.0
+puts "PINS $placed ports on their frozen shapes"
 
 write_db $build_dir/floorplan/${design}_pins.odb
