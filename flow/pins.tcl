@@ -3,6 +3,8 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build_dir/floorplan/${design}_scan.odb
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
 
 # FROZEN PINS
 # Release 1.3 keeps release 1.2's pins. Each signal port goes to the layer
@@ -35,10 +37,14 @@ foreach bterm [$block getBTerms] {
   if {![dict exists $shapes $name rect] || [dict exists $shapes $name rects]} {
     error "port $name has no single frozen shape in $frozen_pins"
   }
-  lassign [dict get $shapes $name rect] x1 y1 x2 y2
-  place_pin -pin_name $name -layer [dict get $shapes $name layer] \
-    -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
-    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -force_to_die_boundary
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  set layer [$tech findLayer [dict get $shapes $name layer]]
+  lassign [lmap value [dict get $shapes $name rect] {expr {round($value * $dbu)}}] x1 y1 x2 y2
+  odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus FIRM
   incr placed
 }
 puts "PINS $placed ports on their frozen shapes"
