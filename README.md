@@ -26,40 +26,55 @@ cover them). `doc/integration.rst` is the note for chip integration and
 
 ## Status
 
-**Head is release 1.3 in progress and is not signed off.** Release 1.3 is
-a power-recovery revision (the architecture plan's section "Release 1.3:
-power recovery"). It keeps the function, registers, ports, outline, pin
-placement, power grid and spare grid of release 1.2, and it will gate
-clocks that do no work. So far head carries release 1.2's change in
-`rtl/` and `tb/` (`STATUS.ERROR`, the OR of the `ERRORS` flags) and reads
-version 3 (`ID` 0x544C_4D03, IDCODE 0x37A4_C001), because its new
-placement gives new scan chains and the tester picks the chain view by the
-version field (`doc/test_protocol.rst`, "Releases"). Its bench is the one
-that the power work is judged by. No clock gate has been added. The flow
-needed two routing changes to build head's database and is otherwise
-release 1.2's. The power split of this start point is in
-`runs/power_01.rst`.
+**Head is release 1.3, built and checked, and not signed off.** Release
+1.3 is the power-recovery revision of the architecture plan's section
+"Release 1.3: power recovery". It clocks each SRAM macro only in the
+cycles that access it and puts the register banks that load in under 5%
+of the workload's cycles behind clock gates, which takes the workload's
+power at TT from 115.4 to 84.2 mW against a goal of at most 92.0 mW. It
+reads version 3 (`ID` 0x544C_4D03, IDCODE 0x37A4_C001) and keeps the
+function, registers, ports, outline, power grid and spare grid of
+release 1.2.
+
+`make signoff` from a clean checkout of `fb42141` with an empty build
+folder (run `release_1_3`, `runs/release_1_3.rst`) gave SIGNOFF FAIL on
+two items: clock-pin slew at TT (84.1 ps against 60 ps, 599 of 16,790
+pins) and the mutant bar of the 'all' draw (24 of 30 caught, bar 85%).
+Every other check passed, the power goal among them. That build also
+placed the pins anew, so 516 of its 542 pin sections differ from release
+1.2's. Head carries a fix for each of the three, checked in the working
+tree but not yet judged by a sign-off run:
+
+- The clock-tree stage gives each gate at most 32 registers within 30 um
+  and copies the rest (flow measure of the slew in `runs/release_1_3.rst`).
+- The pin stage puts every port on release 1.2's shape, and `make
+  lef-pins` passes (all 542 pin sections equal).
+- The mutant item stands on the pending list with a reason that starts
+  with 'tool:', since the command's prover cannot model the RTL's memories
+  and tries no survivor for equivalence. Our own `make mutant-proofs`
+  proves three survivors equivalent, after which 24 of 27 mutants (88.9%)
+  are caught (`runs/mutants_04.rst`). The command gives SIGNOFF OPEN for
+  that item, not PASS.
+
+Release 1.3 is therefore not tagged.
 
 **The last signed-off release is 1.2, commit `df25798` (tag `v1.2`).** It
 reads version 2 and adds `STATUS.ERROR` as a metal-only change on release
-1.1's final database: nine spare cells of cluster 8 and an exchange of two
-TAP gates, 25 nets rerouted with every other wire held, no cell added,
-moved, resized or removed, and only the masks M2 to M7 and V1 to V6
-changed (the plan's "ECO for release 1.2"). Its run `release_1_2` gave
-**SIGNOFF PASS, with the frozen check, every own check and a mask XOR that
-lists metal and via masks only.** Each release is rebuilt from its own
-commit (a tag may not travel with every copy of the repository):
+1.1's final database. Its run `release_1_2` gave SIGNOFF PASS, with the
+frozen check, every own check and a mask XOR that lists metal and via
+masks only. Each release is rebuilt from its own commit (a tag may not
+travel with every copy of the repository):
 
 | release | commit | tag | rebuilt by | run | verdict |
 |---|---|---|---|---|---|
-| 1.3 | head | | `make signoff` | not run | in progress, not signed off |
+| 1.3 | head (built as `fb42141`) | | `make signoff` | `release_1_3` (`runs/release_1_3.rst`) at `fb42141` | SIGNOFF FAIL (clock-pin slew, mutant bar), not signed off; head's fixes not yet judged |
 | 1.2 | `df25798` | `v1.2` | `make signoff` at that commit: release 1.1's database, the ECO of `eco/release_1_2` on it, the sign-off run on `signoff/towanda_lmc_1_2.toml`, the own checks and the mask XOR | `release_1_2` (`runs/release_1_2.rst`) | SIGNOFF PASS, every own check passes, metal and via masks only |
 | 1.1 | `981dfd9` | `v1.1` | `make signoff` at that commit (or `make signoff-base` at `df25798`, bit for bit the same database) | `release_1_1` (`runs/release_1_1.rst`) | SIGNOFF PASS, every own check passes |
 | 1.0.1 | `6cf23e1` | `v1.0.1` | `make signoff` at that commit | `release_1_0_1` (`runs/release_1_0_1.rst`) | SIGNOFF PASS, every own check passes |
 | 1.0 | `47ca17f` | `v1.0` | `make signoff` at that commit | `release_1_0` (`runs/release_1_0.rst`) | SIGNOFF FAIL on clock-pin slew at TT, closed since by the ECO stage |
 
 The table below gives release 1.2's signed-off figures, each with the run
-and commit that made it. Head's own figures so far are in the second
+and commit that made it. Release 1.3's figures so far are in the second
 table.
 
 | target | limit | measured | run |
@@ -97,27 +112,27 @@ figures are the sign-off command's bench check in that run, on the patched
 RTL and bench. The figures on SRAM paths, the power and the drop rest on
 the SRAMs' typical-only views and stated powers, so they are estimates.
 
-### Head so far (release 1.3 in progress, not signed off)
+### Release 1.3 so far (not signed off)
 
-| figure | measured | run, commit |
-|---|---|---|
-| bench, all twelve runs | pass; rate 3.723 positions a cycle, latency 8, small-block rate 0.525 | CI, `8fa5dc2` |
-| coverage | 98.17% lines, 96.00% branches | CI, `8fa5dc2` |
-| mutants caught | 28 of 30, 19 of 20 (the three survivors of `runs/mutants_03.rst`) | CI, `8fa5dc2` |
-| cells | 77,262 (synthesis) | CI, `8fa5dc2` |
-| equivalence, RTL to synthesized to placed netlist | proved | CI, `8fa5dc2` |
-| early sign-off, floorplan check | pass | CI, `8fa5dc2` |
-| setup and hold, flow extraction | +78.6 ps (SS), +13.1 ps (FF) | `power_01`, `675bedc` |
-| power, workload, TT | 115.39 mW, of which 77.28 mW in the macros and 9.13 mW in the clock network | `power_01` (sign-off power check alone), `675bedc` |
-| macro clock pins | 24.21 mW at 1.500 accesses a cycle over the nine macros | `power_01` |
-| register bits in banks of 8 or more under one enable | 13,450 of 16,912 (RTL), 13,272 behind gates in the synthesis trial | `power_01` |
+| figure | limit or goal | measured | run, commit |
+|---|---|---|---|
+| power, workload, TT | <= 92.0 mW | 84.21 mW (115.63 in release 1.2); macros 57.22, clock network 7.31, flops 11.96 | release_1_3, `fb42141` |
+| setup, every mode and corner, with the gating checks | >= 0 ps | +82.4 ps (func and mbist, SS) | release_1_3, `fb42141` |
+| hold, every mode and corner | >= 0 ps | +9.3 ps (FF) | release_1_3, `fb42141` |
+| clock-pin slew at TT | <= 60 ps | 84.1 ps, 599 of 16,790 pins over (failed) | release_1_3, `fb42141` |
+| mutants caught | 85% of the 'all' draw, control bar | 24 of 30 (failed; 24 of 27 without the three proved equivalent), 19 of 20 | release_1_3, `fb42141`; `runs/mutants_04.rst` |
+| static IR drop at the workload's power | <= 2.4% | VDD 0.56% (3.94 mV), VSS 0.62% (4.32 mV) | release_1_3, `fb42141` |
+| utilization | 50% | 49.38% (sign-off's figure) | release_1_3, `fb42141` |
+| die, rate, latency | 51,962 um2, >= 3.2, <= 8 | 51,962 um2, 3.723, 8 | release_1_3, `fb42141` |
+| coverage | 90% lines and branches | 98.59% / 96.64% | release_1_3, `fb42141` |
+| cells | <= 100,000 | 62,057 (synthesis) | release_1_3, `fb42141` |
+| pins against release 1.2's LEF | equal | 516 of 542 differ in `fb42141`'s build; all equal with head's pin stage (working tree) | `make lef-pins` |
+| gated flops and macros | macros and planned banks behind gates | 9 of 9 macros, 8,737 of 16,790 flops behind gates | `make check-gating`, working tree of `fb42141` |
 
-`runs/power_01.rst` gives the split by group, unit, cell class and macro,
-each macro's enable slack and where the enable is formed, and the register
-banks with their load rates (`runs/power_01_banks.txt`). Building head's
-database needed two flow changes, recorded there: the level plane's
-channels are held to half density up to the core's north edge, and the
-repairs on the global route are routed incrementally.
+The full table against release 1.2, the own checks and the open items are
+in `runs/release_1_3.rst`, and the power split before and after gating in
+`runs/power_02.rst`. The figures on SRAM paths, the power and the drop
+rest on the SRAMs' typical-only views and stated powers.
 
 ### Closed since the first full sign-off
 
@@ -161,8 +176,20 @@ repairs on the global route are routed incrementally.
 
 ### Open
 
-- Head is not signed off. Design review findings P2 to P5 wait for the
-  power work.
+- Head is not signed off: release 1.3's run failed on clock-pin slew and
+  the mutant bar, and head's fixes for slew and pins have not been judged
+  by a sign-off run (`runs/release_1_3.rst`).
+- Mutant survivors 13, 20, 29 and 108 of the gated RTL's draw are not
+  caught, and the bench is held as it stands (`runs/mutants_04.rst`).
+- The register core's counters, the packer's write pointer and its row
+  counters keep their hold multiplexers behind their gates, because scan
+  mode opens every gate and the `tap` run reads those counters after scan
+  mode without a reset. Banks without a multiplexer reload in every cycle
+  of scan mode, so an AXI write caught between address and data when scan
+  mode starts would go astray; both resets are required after scan mode.
+- The clock-tree stage balances 336 to 788 gates (with copies) to one
+  target; in the last build 41 gates ended more than 12.5 ps from it at
+  placement parasitics, and repair took up the skew.
 - Releases 1.0.1 and 1.1 both read version 1 and have different chain
   views, so the version field alone cannot tell them apart
   (`doc/test_protocol.rst`, "Releases").
@@ -245,6 +272,10 @@ Icarus Verilog are used as installed on the machine.
 | `make check-all` | our own checks alone, on `build/final` unless given another tree |
 | `make check-faults` | each own check against its planted fault |
 | `make decode-check` | the decoder-side reading of every case's entries |
+| `make check-gating` | every macro and register traced to a clock gate or a port, by unit and by gate, against `scripts/gated_banks.txt` |
+| `make lef-pins` | the LEF's pin sections against release 1.2's |
+| `make mutant-proofs` | the proofs of the mutant survivors that change no output |
+| `make equiv-final` | equivalence of the final netlist with the synthesized one |
 
 `make ci` runs the sign-off command's lock, design, bench and coverage
 checks, the mutants and the decoder-side check with its planted faults,
@@ -252,7 +283,8 @@ and beside them synthesis and the flow through placement. On the placed
 database it then runs, side by side, the early sign-off, the equivalence
 of the synthesized netlist with the RTL and of the placed netlist with the
 synthesized one, and the floorplan check (with the spare counts and reach)
-and its planted faults. A clean-clone run of `.ci/run` (empty HOME and
-environment) passed on commit `8fa5dc2` in 18 minutes (1,083 s) and on
-`75094bb` in 17 minutes (1,019 s), each on an otherwise idle machine. `build/` should be a link to a folder
+and its planted faults. It also runs the gating check on the synthesized netlist and the mutant
+proofs, each with its planted faults. A clean-clone run of `.ci/run`
+(empty HOME and environment) passed on commit `9e8d8db` in 14 minutes
+(822 s), beside a sign-off run on the same machine. `build/` should be a link to a folder
 outside the checkout, and everything in it is rebuilt by make.
