@@ -196,9 +196,9 @@ modes the tester drives both at the same 100 MHz.
 Each port drives a tree of its own. The core trunk runs from a root buffer
 under the ``clk`` pin to eight taps, and the register clock tree was
 delayed to the core tree's latency at the slow corner. From release 1.3 the
-nine SRAM clock pins and 8,737 flops hang behind 194 clock gates inside the
-block (one per macro, the banks' gates and the copies that the clock-tree
-stage makes of the large ones). The gates are balanced to the free
+nine SRAM clock pins and about 8,700 flops hang behind the RTL's 114 clock
+gates inside the block, which the clock-tree stage copies so that each copy
+clocks at most 32 neighbouring registers. The gates are balanced to the free
 registers' latency, every gate opens under its domain's reset and in scan
 mode, and none of them needs anything from the chip. The insertion delay
 below was taken from the built tree with one corner loaded at a time, under

@@ -482,7 +482,7 @@ From release 1.3 each SRAM clock pin hangs behind its wrapper's clock gate
 and a BUFx4, and rarely loaded register banks hang behind gates of their
 own. Before the tree is built, the clock-tree stage places each gate at the
 middle of what it clocks (a macro's gate and buffer at the macro's clock
-pin), copies a gate of more than 64 registers once for each group of 64
+pin), copies a gate of more than 32 registers once for each group of 32
 neighbours, and sizes the banks' gates to ICGx5 so that each drives its registers
 directly. The tree builder then hangs the gates at its leaves, where their
 registers come later than the free ones by the gate's own delay. A gate that

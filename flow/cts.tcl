@@ -88,8 +88,10 @@ foreach net [$block getNets] {
 # clocks, sized by its load, so that its branch is about as deep as a leaf
 # of the free tree. A macro's gate and clock buffer stand at the macro's
 # clock pin. A gate drives its registers directly, since a tree behind it
-# added a root buffer and a level of its own.
-set gate_fanout 64
+# added a root buffer and a level of its own. With 64 registers an ICGx5
+# left 599 clock pins over the 60 ps slew limit at TT, so a gate takes 32.
+set gate_fanout 32
+set gate_span 30.0
 
 proc gate_sinks {inst} {
   set sinks {}
@@ -129,8 +131,24 @@ proc max {a b} {
   expr {$a > $b ? $a : $b}
 }
 
-# A gate of more than 64 registers is copied, one copy for each group of
-# neighbouring registers, all on the same enable.
+# A gate of more than 32 registers, or of registers spread over more than
+# 30 um, is copied, one copy for each group of neighbouring registers, all
+# on the same enable. Groups are halved across their longer side until each
+# is small enough. Spread groups of 18 and 29 registers had left clock pins
+# at 69 ps of slew at TT.
+proc sink_groups {sinks} {
+  set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($::dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+  if {[llength $sinks] <= 1 || ([llength $sinks] <= $::gate_fanout && $width + $height <= $::gate_span)} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lmap entry [lsort -integer -index 0 [lmap iterm $sinks {list [lindex [$iterm getAvgXY] $axis] $iterm}]] {lindex $entry 1}]
+  set half [expr {[llength $sorted] / 2}]
+  concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]
+}
 set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -141,11 +159,9 @@ foreach inst [$block getInsts] {
   if {$count > 1} {
     $inst swapMaster $gate_master
   }
-  set groups [expr {($count + $gate_fanout - 1) / $gate_fanout}]
-  set sinks [lsort -real -index 0 [lmap iterm $sinks {list [lindex [$iterm getAvgXY] 1] $iterm}]]
-  set size [expr {($count + $groups - 1) / $groups}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lmap entry [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $entry 1}]
+  set groups [sink_groups $sinks]
+  for {set group 0} {$group < [llength $groups]} {incr group} {
+    set members [lindex $groups $group]
     if {$group == 0} {
       set gate $inst
     } else {
