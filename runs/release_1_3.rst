@@ -12,9 +12,13 @@ an empty build folder and the lock beside the checkout, on this machine's
 command on ``signoff/towanda_lmc.toml`` with four jobs, then our own checks
 on the final database.
 
-The run started at 21:05 (UTC). Synthesis and the flow took about 15
-minutes, and the sign-off command's last check ended 6,474 s after it
-started. Our own checks followed on the same database (below).
+The run started at 21:03 and ended at 23:27 (UTC), 8,638 s or 144
+minutes: synthesis and the flow about 15 minutes, the sign-off command
+108 minutes, our own checks 22 minutes. The make call ended with status 2,
+since the command failed and one own check failed, so the equivalence of
+the final netlist (the step after the own checks) did not run in it; on
+the working tree's database of the same flow it proved the final netlist
+equivalent to synthesis.
 
 Verdict
 -------
@@ -70,12 +74,14 @@ Open items
 
 - Clock-pin slew at TT (``clocks``). The bank gates drove up to 64
   registers each, and 599 clock pins saw more than 60 ps, the worst 84.1 ps.
-  Since ``7e074f3`` the clock-tree stage gives each gate at most 32
-  registers within 30 um, and copies the rest. Our flow measure of the slew
-  (``scripts/clock_pin_slew.tcl``, TT, the flow's SPEF) read 81.1 ps and 816
-  pins over on this run's layout as rebuilt in the working tree, 68.8 ps and
-  14 pins with 32 registers a gate, and the figure of the spread limit is in
-  the README. No sign-off run has judged that layout.
+  Since ``21d046b`` the clock-tree stage gives each gate at most 32
+  registers lying within 30 um of each other and copies the gate for the
+  rest. Our flow measure (``scripts/clock_pin_slew.tcl``, TT, the flow's
+  SPEF, in the working tree with the frozen pins) read 81.1 ps with 816
+  pins over at 64 registers a gate, 68.8 ps with 14 pins over at 32, and
+  28.8 ps with none over with the spread limit as well (788 gates with
+  their copies; flow extraction setup +81.4 ps at SS, hold +11.7 ps at FF,
+  detailed route clean). No sign-off run has judged that layout.
 - The mutant bar (``mutants``, item ``all``). The draw of the gated RTL has
   24 of 30 caught, and the command's prover cannot model the RTL's memories,
   so it tries no survivor for equivalence. ``make mutant-proofs`` proves
@@ -150,3 +156,35 @@ Printed by ``scripts/compare_reports.py`` from the reports of
    * - wire length
      - 703,352 um
      - 732,474 um
+
+
+Own checks
+----------
+
+``make check-all`` on this run's database: every check passed but
+``lef-pins`` (excerpt):
+
+.. code-block:: text
+
+   PASS every control output is known after reset          (RTL, netlist)
+   PASS workload seed 1 ... 8, core_reset seed 1 ... 8      (random start)
+   PASS March C- on all nine macros
+   PASS clean run passes every macro, and each planted fault sets exactly its own macro's flag
+   PASS SLVT share 3.1%, limit 35%
+   PASS utilization 49.4% against 50% at the freeze (cells, taps and macros over the core), standard cells 24.8% of the core
+   PASS 16 chains of 1041 to 1042 flops
+   PASS every chain shifts, 1041 to 1042 flops
+   PASS 36 port figures of the slow model within 5.0 ps of the flat netlist   (likewise fast and typical)
+   PASS every view
+   PASS gating: 9 of 9 macros and 8320 of 8320 bank registers gated, 8737 of 16790 flops and latches behind 194 gates
+   FAIL pins: 516 of 542 differ from tests/fixtures/release_1_2_lef_pins.txt
+   checks failed: lef-pins
+
+The insertion delay of this layout at the mean of the rising-edge
+registers (``make view-latency``) is 318.9 ps for ``clk`` and 362.7 ps for
+``s_axi_aclk`` at SS, 239.2 and 250.5 ps at TT, 195.1 and 186.1 ps at FF.
+Its chain view (``build/views/towanda_lmc_chains.txt``) has the SHA-256
+``f64f6a56def49628184b840266fd0941818acb486eedde66bca20117f2a86165``; it is
+not a release's, since head's frozen pins and new gate groups give a new
+placement and new chains, so the test protocol's row for release 1.3 stays
+open.

@@ -42,11 +42,13 @@ two items: clock-pin slew at TT (84.1 ps against 60 ps, 599 of 16,790
 pins) and the mutant bar of the 'all' draw (24 of 30 caught, bar 85%).
 Every other check passed, the power goal among them. That build also
 placed the pins anew, so 516 of its 542 pin sections differ from release
-1.2's. Head carries a fix for each of the three, checked in the working
+1.2's, and our own `lef-pins` check failed in the run; every other own
+check passed. Head carries a fix for each of the three, checked in the working
 tree but not yet judged by a sign-off run:
 
 - The clock-tree stage gives each gate at most 32 registers within 30 um
-  and copies the rest (flow measure of the slew in `runs/release_1_3.rst`).
+  and copies the rest: our flow measure of the slew at TT went from 81.1 ps
+  (816 pins over) to 28.8 ps (none over), `runs/release_1_3.rst`.
 - The pin stage puts every port on release 1.2's shape, and `make
   lef-pins` passes (all 542 pin sections equal).
 - The mutant item stands on the pending list with a reason that starts
