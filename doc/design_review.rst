@@ -179,17 +179,17 @@ release 1.3 work, and the last column names the runs that cover them.
      - A BIST collar gate enabled by ``bist_bus[0]`` never loads the cleared operation at the end of BIST, so the macro stays steered to BIST and the traffic after BIST misses it. Enabled by ``bist_q[0]`` it never opens for the start and ``bist_fault`` reads no flag.
      - serious
      - The collars stay ungated or are gated by ``bist_bus[0] | bist_q[0]``.
-     - The collars stay on the free clock (plan, changes after the freeze). Bench runs ``bist`` and ``bist_fault`` on the gated RTL, and BIST on the final netlist with a stuck bit planted in each macro (own checks ``check-bist-netlist`` and ``bist-table`` in the release run)
+     - The collars stay on the free clock (plan, changes after the freeze). Bench runs ``bist`` and ``bist_fault`` on the gated RTL, and BIST on the final netlist with a stuck bit planted in each macro (own checks ``check-bist-netlist`` and ``bist-table``, both passed in ``release_1_3``)
    * - P3
      - Eight of the nine macro enables are combinational (level plane without its input stage, output buffer write valid or read request), and a gate at its tap sees the clock early. The clock-gate setup at SS is 55 to 70 ps. The input stage would add a cycle to a latency already at its bound of 8.
      - moderate
      - Gating checks are reported at the final places in every mode and corner, and an enable that fails is formed a cycle earlier.
-     - The sign-off command's slack check (gating items in every mode and corner) in the release run, and the enable slack at each macro's gate at SS (``make macro-enables``, ``runs/power_02.rst``). The clock-tree stage hangs each gate as low in the tree as its registers allow, which leaves its enable as much of the cycle as it can
+     - The sign-off command's slack check with the gating items in every mode and corner, passed in ``release_1_3`` (+82.4 ps setup at SS), and the enable slack at each macro's gate at SS (``make macro-enables``, ``runs/power_02.rst``, 131.4 ps worst), so no enable moved a cycle earlier. The clock-tree stage hangs each gate as low in the tree as its registers allow, which leaves its enable as much of the cycle as it can
    * - P4
      - ``ICGx1`` gives about 220 ps slew at TT into the 25 fF macro clock pin (limit 60 ps), and the clock-tree stage detaches every macro clock pin and joins it to the register tree, which would bypass the gate.
      - moderate
      - A clock gate and a clock buffer for each macro, and the macros stay on their gated nets in the clock tree.
-     - The sign-off command's clock-pin slew at TT in the release run, and ``make check-gating`` on the final netlist, which fails when a macro clock pin is on the ungated tree (seen to fail on the netlists before gating and on planted faults). The equivalence check compares the RTL, the synthesized and the placed netlists, before the tree is built
+     - ``make check-gating`` on the final netlist, which fails when a macro clock pin is on the ungated tree (seen to fail on the netlists before gating and on planted faults), and ``make equiv-final`` (final netlist against synthesis). The sign-off command's clock-pin slew at TT failed in ``release_1_3`` (84.1 ps, register pins behind bank gates of up to 64 registers); the clock-tree stage now gives a gate at most 32 registers within 30 um, which the flow measure reads at 28.8 ps, not yet judged by a sign-off run
    * - P5
      - The SRAM saving was understated (-10 to -14 mW against about -20 mW recomputed), so the plan's low end (102.6 mW) missed its own goal, and macro leakage was counted twice.
      - moderate
