@@ -1,1 +1,1 @@
-/^ *- q_valid /,/PLACED/s/PLACED ( [0-9]* /PLACED ( 200000 /
+/^ *- q_valid /,/\(PLACED\|FIXED\)/s/\(PLACED\|FIXED\) ( [0-9]* /\1 ( 200000 /
