@@ -323,3 +323,30 @@ Open items
   protocol), which covers the case in use.
 - The power rests on the SRAMs' typical-only views and stated powers, and
   on activity from a simulation without delays.
+
+Head's later layout (``power_03``)
+----------------------------------
+
+After ``release_1_3`` failed clock-pin slew at TT, the clock-tree stage
+gives each gate at most 32 registers within 30 um, which makes 788 gates
+with their copies, and the pins stand on release 1.2's shapes (commit
+``21d046b``). The same power check alone on that layout, built in the
+working tree (``signoff run ... --only power -j 4 --out
+/var/cache/towanda/power_03``), gave PASS with ``power_mw=89.521``, still
+under the goal of 92.0 mW but 5.3 mW above ``power_02``:
+
+.. code-block:: text
+
+   class                        instances  table mW  access mW  total mW
+   flops                            16790    11.986      0.000    11.986
+   clock gates                        788     1.101      0.000     1.101
+   clock buffers and inverters       1162    11.564      0.000    11.564
+   macros                               9     5.722     51.500    57.222
+   other                           862983     7.649      0.000     7.649
+
+The clock buffers take 4.6 mW more than in ``power_02`` and the gates
+0.8 mW more. Most of the new buffers are the delay buffers that bring the
+gate copies to the target, and they stand in front of the gates, where they
+switch in every cycle. Putting them behind the gates, or giving a copy a
+leaf buffer instead of a gate of its own, would take most of that back;
+neither has been tried.

@@ -119,6 +119,7 @@ the SRAMs' typical-only views and stated powers, so they are estimates.
 | figure | limit or goal | measured | run, commit |
 |---|---|---|---|
 | power, workload, TT | <= 92.0 mW | 84.21 mW (115.63 in release 1.2); macros 57.22, clock network 7.31, flops 11.96 | release_1_3, `fb42141` |
+| power on head's later layout (32 registers a gate, frozen pins) | <= 92.0 mW | 89.52 mW, of which 11.56 in clock buffers (delay buffers in front of the gate copies) | `power_03` (power check alone), `21d046b` |
 | setup, every mode and corner, with the gating checks | >= 0 ps | +82.4 ps (func and mbist, SS) | release_1_3, `fb42141` |
 | hold, every mode and corner | >= 0 ps | +9.3 ps (FF) | release_1_3, `fb42141` |
 | clock-pin slew at TT | <= 60 ps | 84.1 ps, 599 of 16,790 pins over (failed) | release_1_3, `fb42141` |
