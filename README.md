@@ -288,6 +288,6 @@ of the synthesized netlist with the RTL and of the placed netlist with the
 synthesized one, and the floorplan check (with the spare counts and reach)
 and its planted faults. It also runs the gating check on the synthesized netlist and the mutant
 proofs, each with its planted faults. A clean-clone run of `.ci/run`
-(empty HOME and environment) passed on commit `9e8d8db` in 14 minutes
-(822 s), beside a sign-off run on the same machine. `build/` should be a link to a folder
+(empty HOME and environment) passed on commit `df4bf63` in 13 minutes
+(774 s); later commits change only documents and records. `build/` should be a link to a folder
 outside the checkout, and everything in it is rebuilt by make.
