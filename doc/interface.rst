@@ -150,8 +150,8 @@ pending or BIST runs, and for 16 cycles after either ends. While it is low
 the quantizer clears its credit count, drops any block it has partly sent,
 and sends nothing. The block discards any beat that arrives while the link
 is down and sets ``ERRORS.LINK``. After ``q_link_up`` rises, the block
-returns one credit a cycle until the quantizer holds 16, which is the depth
-of the input FIFO, and then one credit for every beat that leaves the FIFO.
+returns one credit a cycle (none while ``CTRL.DRAIN`` is 1) until the
+quantizer holds 16, which is the depth of the input FIFO, and then one credit for every beat that leaves the FIFO.
 The first beat after the link comes up is a header, and it starts a tile.
 
 A beat with ``q_header`` high is a block header. Each header is followed by
@@ -210,8 +210,9 @@ skip headers and blocks with an eob of 0 included, and on the block that
 brings the area's level beats to 512. Every block of a superblock belongs
 to one area or to several whole areas, so the last-of-superblock flag is
 only set together with last-of-area. A skipped coding block is sent as one
-skip header for each of its planes. Its transform size field is ignored,
-and its width and height come from the plane block size. A block may not
+skip header for each of its planes. Its transform size, class and eob
+fields are ignored and set no error. Its width and height come from the
+plane block size. A block may not
 cross the right or bottom edge of the frame.
 
 A header whose fields are out of range is coded with the nearest legal
@@ -323,7 +324,7 @@ While ``s_axi_aresetn`` is low, ``s_axi_awready``, ``s_axi_wready``,
      - ``STATUS``
      - RO
      - 
-     - 0 link up, 1 BIST pending, 2 BIST running, 3 core idle, 4 ``ERROR``: an ``ERRORS`` bit is set (from release 1.2 on, reads 0 in release 1.1)
+     - 0 link up, 1 BIST pending, 2 BIST running, 3 core idle: the input FIFO, the level plane, both passes and the output buffer are empty, 4 ``ERROR``: an ``ERRORS`` bit is set (from release 1.2 on, reads 0 in release 1.1)
    * - 0x010
      - ``ERRORS``
      - RW1C
@@ -348,8 +349,9 @@ While ``s_axi_aresetn`` is low, ``s_axi_awready``, ``s_axi_wready``,
 ``CTRL`` and ``SCRATCH`` are reset by ``s_axi_aresetn``. ``ERRORS``,
 ``SB_COUNT``, ``LAT_MAX`` and ``BLOCKS`` are kept in the core and reset by
 ``rst_n``. ``CTRL.DRAIN`` acts at area boundaries: while it is 1 the
-ingest opens no new area and returns no credit once the open area is
-closed, though it still takes the beats of credits already returned. The
+ingest opens no new area and returns no credit once the open area's last
+beat has left the input FIFO, though it still takes the beats of credits
+already returned. The
 beats wait in the input FIFO until ``DRAIN`` is cleared. A superblock is finished when the beat with
 ``ac_last`` is taken by the coder, and ``SB_COUNT`` changes within two
 cycles after that.
@@ -358,8 +360,8 @@ Where requests meet:
 
 - A read and a write accepted in the same cycle: the read returns the value
   from before the write.
-- A write of 1 to an ``ERRORS`` bit in the cycle in which the core sets it:
-  the bit stays set.
+- A write of 1 to an ``ERRORS`` bit that is accepted, or acts, in the cycle
+  in which the core sets it: the bit stays set.
 - A read of ``LAT_MAX`` in the cycle in which the core records a latency:
   the read returns the old value, and the register keeps the new latency.
 - A register reset alone returns ``CTRL`` and ``SCRATCH`` to 0 and ends any
@@ -396,7 +398,9 @@ agree.
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, except
+that a new instruction, scan mode and the BIST request take effect at the
+rising edge of TCK that leaves Update-IR or Update-DR. Capture-IR
 loads 0101. ``tap_trst_n`` low, or five TCK cycles with TMS high, selects
 IDCODE and clears the BIST request and scan mode. The TAP's flops are
 cleared by ``tap_trst_n`` directly, so its reset acts with TCK stopped.
