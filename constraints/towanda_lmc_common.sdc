@@ -57,10 +57,13 @@ if {$test_mode} {
 if {$mode eq "scan_shift"} {
   # The tester holds the scan enable high through the shift.
   set_case_analysis 1 [get_ports scan_en]
-} else {
-  # The chains capture or are unused, so the scan enable is low.
+} elseif {$mode eq "func" || $mode eq "mbist"} {
+  # The chains are unused, so the scan enable is low.
   set_case_analysis 0 [get_ports scan_en]
 }
+# In scan_capture the scan enable is left free, so its 4 ns input delay
+# times the tree from the port to every SE pin, for the fall before the
+# capture edge and the rise before the first shift edge alike.
 
 # PORT GROUPS
 set reset_ports [get_ports {rst_n s_axi_aresetn tap_trst_n}]

@@ -214,10 +214,11 @@ an input that changes right at the edge is timed. In ``signoff_02`` the
 worst hold of the two scan modes is +14.1 ps at FF with flow extraction
 (``build/final/timing.rpt``) and +13.7 ps in sign-off. We still keep input
 changes 1 ns clear of the edge, because a tester cannot place its edges to
-within 14 ps. Because
-``scan_en`` is held by case analysis in both modes and never timed, it is
-changed only while both clocks are low, at least one full period before
-the next rising edge.
+within 14 ps. ``scan_en`` is held at 1 in ``scan_shift`` and left free in
+``scan_capture``, where it is timed like every other input, from 0 to 4 ns
+after the edge to every SE pin at the next rising edge. It therefore
+changes in the same window as the other inputs, both before the capture
+pulse and before the first shift edge that follows it.
 
 A pattern runs as follows:
 
