@@ -91,9 +91,10 @@ position, zero outside the coded part.
   position at (0,0) has context 0 and any other m + offset(min(row, 4),
   min(col, 4)). The offset is 1 where row + col = 1, 6 where row + col is 2
   or 3, and 21 where it is 4 or more, except that in wide transforms
-  (``cw`` > ``ch``) columns 0 and 1 take 16, and in tall ones rows 0 and 1
-  take 11. A horizontal position has context m + 26 + 5 * min(col, 2) and a
-  vertical one m + 26 + 5 * min(row, 2).
+  (w > h) columns 0 and 1 take 16, and in tall ones (w < h) rows 0 and 1
+  take 11. ``TX_64X32`` is therefore wide and ``TX_32X64`` tall, although
+  both code a square part. A horizontal position has context
+  m + 26 + 5 * min(col, 2) and a vertical one m + 26 + 5 * min(row, 2).
 - A position with level >= 3 also gives a base-range entry with value
   min(level - 3, 12). Its context sums min(q, 15) over three taps, (0,1),
   (1,0), (1,1) for the two-dimensional class, (0,1), (1,0), (0,2) for

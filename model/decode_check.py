@@ -216,9 +216,7 @@ def base_eob_context(index, coded):
     return 3
 
 
-def base_context(magnitude, row, col, tx_class):
-    columns = len(magnitude[0])
-    rows = len(magnitude)
+def base_context(magnitude, row, col, tx_class, width, height):
     mag = min((neighbour_sum(magnitude, row, col, BASE_TAPS[tx_class], 3) + 1) >> 1, 4)
     if tx_class == CLASS_HORIZONTAL:
         return mag + 26 + 5 * min(col, 2)
@@ -227,9 +225,9 @@ def base_context(magnitude, row, col, tx_class):
 
     if row == 0 and col == 0:
         return 0
-    if columns > rows and col < 2:
+    if width > height and col < 2:
         return mag + 16
-    if columns < rows and row < 2:
+    if width < height and row < 2:
         return mag + 11
     distance = min(row, 4) + min(col, 4)
     if distance == 1:
@@ -435,7 +433,7 @@ def decode_block(header, reader, units):
             level = value + 1
         else:
             entry = reader.take("base")
-            reader.check("base context", base_context(magnitude, row, col, tx_class), bits(entry, 11, 6))
+            reader.check("base context", base_context(magnitude, row, col, tx_class, width, height), bits(entry, 11, 6))
             level = bits(entry, 5, 4)
         if level == 3:
             entry = reader.take("base range")

@@ -261,14 +261,12 @@ def base_offset(row, col, width, height):
     return 21
 
 
-def base_context(magnitude, row, col, tx_class):
-    width = len(magnitude[0])
-    height = len(magnitude)
+def base_context(magnitude, row, col, tx_class, tx):
     mag = min((tap_sum(magnitude, row, col, BASE_TAPS[tx_class], 3) + 1) >> 1, 4)
     if tx_class == CLASS_2D:
         if row == 0 and col == 0:
             return 0
-        return mag + base_offset(row, col, width, height)
+        return mag + base_offset(row, col, tx.width, tx.height)
     if tx_class == CLASS_HORIZONTAL:
         return mag + 26 + 5 * min(col, 2)
     return mag + 26 + 5 * min(row, 2)
@@ -454,7 +452,7 @@ def code_block(header, levels, contexts):
             context = base_eob_context(index, width, height)
             entries.append((KIND_BASE_EOB << 12) | (context << 10) | ((min(level, 3) - 1) << 8))
         else:
-            context = base_context(magnitude, row, col, tx_class)
+            context = base_context(magnitude, row, col, tx_class, tx)
             entries.append((KIND_BASE << 12) | (context << 6) | (min(level, 3) << 4))
         if level >= 3:
             context = range_context(magnitude, row, col, tx_class)

@@ -10,7 +10,7 @@ module lmc_rev_lane (
   input      [4:0]   in_row,
   input      [4:0]   in_col,
   input      [1:0]   in_class,
-  input              in_wide,
+  input              in_wide,         // of the transform, not of its coded part
   input              in_tall,
   input              in_eob,          // scan index eob - 1
   input      [1:0]   in_eob_context,

@@ -56,7 +56,9 @@ module lmc_rev_pass #(
   localparam I_EOB    = 31;   // 11 bits
   localparam I_ECOUNT = 42;   // 2 bits
   localparam I_EDATA  = 44;   // 32 bits
-  localparam IW       = 76;
+  localparam I_WIDE   = 76;
+  localparam I_TALL   = 77;
+  localparam IW       = 78;
 
   // BLOCK WALK
   localparam S_THIRD  = 2'd0;
@@ -69,6 +71,8 @@ module lmc_rev_pass #(
   reg [3:0]  index;
   reg [2:0]  log_width;
   reg [2:0]  log_height;
+  reg        hdr_wide;
+  reg        hdr_tall;
   reg [1:0]  hdr_class;
   reg [10:0] hdr_eob;
   reg        hdr_last;
@@ -109,6 +113,11 @@ module lmc_rev_pass #(
       default: begin next_log_width = 3'd2; next_log_height = 3'd2; end
     endcase
   end
+
+  // Shape of the transform itself for the base context offsets. TX_32X64 (11)
+  // and TX_64X32 (12) code a square part, so their shape is taken from the size.
+  wire next_wide = (next_log_width > next_log_height) || (rev_hdr[4:0] == 5'd12);
+  wire next_tall = (next_log_height > next_log_width) || (rev_hdr[4:0] == 5'd11);
 
   // END-OF-BLOCK ENTRIES
   // eob - 1 lies in [2^(eobPt-2), 2^(eobPt-1)), so eob_extra and the literal
@@ -190,6 +199,8 @@ module lmc_rev_pass #(
   always @(posedge header_clk) begin
     log_width  <= next_log_width;
     log_height <= next_log_height;
+    hdr_wide   <= next_wide;
+    hdr_tall   <= next_tall;
     hdr_class  <= rev_hdr[6:5];
     hdr_eob    <= rev_hdr[19:9];
     hdr_last   <= rev_hdr[39];
@@ -216,6 +227,8 @@ module lmc_rev_pass #(
     item_new[I_EOB +: 11]        = hdr_eob;
     item_new[I_ECOUNT +: 2]      = eob_two ? 2'd2 : 2'd1;
     item_new[I_EDATA +: 32]      = {eob_two ? eob_second : 16'd0, eob_first};
+    item_new[I_WIDE]             = hdr_wide;
+    item_new[I_TALL]             = hdr_tall;
   end
 
   wire item_push = start_coded || push_word || (start_plain && hdr_last);
@@ -858,8 +871,8 @@ module lmc_rev_pass #(
         .in_row         (use_second ? s2_row[JS] : s2_row[J0]),
         .in_col         (use_second ? s2_col[JS] : s2_col[J0]),
         .in_class       (s2_item[I_CLASS +: 2]),
-        .in_wide        (s2_item[I_LW +: 3] > s2_item[I_LH +: 3]),
-        .in_tall        (s2_item[I_LH +: 3] > s2_item[I_LW +: 3]),
+        .in_wide        (s2_item[I_WIDE]),
+        .in_tall        (s2_item[I_TALL]),
         .in_eob         (use_second ? s2_pos_eob[JS] : s2_pos_eob[J0]),
         .in_eob_context (use_second ? s2_eob_context[JS] : s2_eob_context[J0]),
         .out_count      (lane_count[i]),
