@@ -376,6 +376,28 @@ def case_thirds():
     return superblocks
 
 
+def case_rect_context():
+    layouts = [
+        [(0, 0, 64, 64, "64X32", "32X32", "32X32")],
+        [(0, 0, 64, 64, "32X64", "32X32", "32X32")],
+    ]
+
+    def fill(block):
+        block["tx_class"] = 0
+        if block["plane"] == 0:
+            block["eob"] = 64
+            block["levels"] = [0] * 64
+            block["levels"][56] = 1
+            block["levels"][63] = -1
+        else:
+            block["eob"] = 3
+            block["levels"] = [2, 0, -1]
+
+    superblocks = [build_superblock(layout, column, True, fill) for column, layout in enumerate(layouts)]
+    close_areas(superblocks)
+    return superblocks
+
+
 def case_reset(seed):
     rng = random.Random(seed)
     superblocks = []
@@ -395,6 +417,7 @@ CASES = {
     "reset_a": lambda: case_reset(7007),
     "reset_b": lambda: case_reset(8008),
     "thirds": case_thirds,
+    "rect_context": case_rect_context,
 }
 
 

@@ -2370,6 +2370,104 @@ module towanda_lmc_tb;
     check_counters();
   endtask
 
+  // RECTANGULAR 64-SAMPLE TRANSFORMS
+  // Two top-row superblocks, whose 64x64 luma block is sent as two TX_64X32
+  // blocks in the first and as two TX_32X64 blocks in the second, each
+  // followed by its chroma. Both sizes code a 32x32 part but take the wide
+  // and the tall base context offsets, so the luma base entries are also
+  // checked against those offsets directly.
+  logic [15:0] rect_entries[$];
+  bit          rect_capture = 1'b0;
+
+  always @(posedge clk) begin : rect_monitor
+    if (rect_capture && ac_valid === 1'b1 && ac_ready === 1'b1)
+      for (int e = 0; e < 16; e++)
+        if (ac_data[16*e +: 16] != 16'h0000)
+          rect_entries.push_back(ac_data[16*e +: 16]);
+  end
+
+  // (row, col) of a scan index of the 32x32 default scan, below 64
+  function automatic void square_scan(input int index, output int row, output int col);
+    int diagonal;
+    int first;
+    diagonal = 0;
+    first = 0;
+    while (first + diagonal + 1 <= index) begin
+      first += diagonal + 1;
+      diagonal++;
+    end
+    col = (diagonal % 2 == 1) ? diagonal - (index - first) : index - first;
+    row = diagonal - col;
+  endfunction
+
+  task automatic test_rect_context();
+    int block;
+    int scan;
+    int row;
+    int col;
+    int offset;
+    int base_context;
+    int checked;
+    bit wide;
+    string size;
+
+    ready_pct = 100;
+    q_rate_pct = 100;
+    link_must_stay_up = 1'b1;
+    start_register_monitor();
+    rect_entries.delete();
+    rect_capture = 1'b1;
+    run_case("rect_context", 20000);
+    rect_capture = 1'b0;
+    stop_register_monitor();
+
+    // blocks 0 and 1 are TX_64X32, 4 and 5 TX_32X64, the rest chroma
+    block = -1;
+    scan = -1;
+    checked = 0;
+    foreach (rect_entries[i]) begin
+      if (rect_entries[i][15])
+        continue;
+      case (rect_entries[i][14:12])
+        3'd1: begin
+          block++;
+          scan = -1;
+        end
+        3'd3: scan = (block % 4 < 2) ? 62 : -1;
+        3'd4: if (scan >= 0) begin
+          wide = block < 4;
+          size = wide ? "TX_64X32" : "TX_32X64";
+          square_scan(scan, row, col);
+          base_context = int'(rect_entries[i][11:6]);
+          if (row == 0 && col == 0)
+            offset = 0;
+          else if (wide && col < 2)
+            offset = 16;
+          else if (!wide && row < 2)
+            offset = 11;
+          else if (row + col <= 3)
+            offset = 6;
+          else
+            offset = 21;
+          if (offset == 0 ? base_context != 0 : (base_context < offset || base_context > offset + 4))
+            fail($sformatf("%s block %0d scan %0d (%0d,%0d): base context %0d, expected %0d to %0d",
+                           size, block, scan, row, col, base_context, offset, offset == 0 ? 0 : offset + 4));
+          else if (wide && scan == 56 && base_context != 16)
+            fail($sformatf("%s block %0d scan 56: base context %0d, expected 16", size, block, base_context));
+          checked++;
+          scan--;
+        end
+        default: ;
+      endcase
+    end
+    if (block != 7 || checked != 4 * 63)
+      fail($sformatf("rect_context: %0d blocks and %0d luma base entries seen, expected 8 and %0d",
+                     block + 1, checked, 4 * 63));
+    else
+      $display("rect_context: %0d base entries of TX_64X32 and TX_32X64 on their offsets", checked);
+    check_counters();
+  endtask
+
   // TEST SELECTION
   initial begin : main
     int watchdog_us;
@@ -2407,6 +2505,7 @@ module towanda_lmc_tb;
       "bist":       test_bist();
       "bist_fault": test_bist_fault();
       "regs":       test_regs();
+      "rect_context": test_rect_context();
       default:      fail({"unknown test ", test_name});
     endcase
     repeat (20)
