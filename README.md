@@ -182,8 +182,12 @@ rest on the SRAMs' typical-only views and stated powers.
 - Head is not signed off: release 1.3's run failed on clock-pin slew and
   the mutant bar, and head's fixes for slew and pins have not been judged
   by a sign-off run (`runs/release_1_3.rst`).
-- Mutant survivors 13, 20, 29 and 108 of the gated RTL's draw are not
-  caught, and the bench is held as it stands (`runs/mutants_04.rst`).
+- Mutant survivors 13, 20, 29 and 108 of the gated RTL's draw change no
+  output, for the reasons in `runs/mutants_05.rst`, but only 16, 27 and 28
+  are proved, and the command still counts 24 of 30. The bench misses one
+  compaction fault that does change the stream (a base-range entry also in
+  slot 6 of a short last word), and a case that catches it waits for room
+  under the limit of twelve bench runs.
 - The register core's counters, the packer's write pointer and its row
   counters keep their hold multiplexers behind their gates, because scan
   mode opens every gate and the `tap` run reads those counters after scan
@@ -196,11 +200,8 @@ rest on the SRAMs' typical-only views and stated powers.
 - Releases 1.0.1 and 1.1 both read version 1 and have different chain
   views, so the version field alone cannot tell them apart
   (`doc/test_protocol.rst`, "Releases").
-- Three mutants survive (output-buffer address bit 0, the packer's
-  `rows_stored` reset value, the forward pass's `dc_context` case). The
-  reasons why no port-level run reaches them are in `runs/mutants_02.rst`
-  and, for the bench that release 1.3 holds, `runs/mutants_03.rst`.
-  No run makes the forward pass finish a third after the reverse pass.
+- No run makes the forward pass finish a third after the reverse pass
+  (`runs/mutants_02.rst`).
 - The small-block rate is 0.525 positions a cycle on 4x4 blocks, and the
   latency sits at its bound of 8.
 - One SPEF serves every corner. No pattern generation was run.
