@@ -81,7 +81,8 @@
       "+test=tap",
       "+test=bist",
       "+test=bist_fault",
-      "+test=regs"
+      "+test=regs",
+      "+test=short_areas"
     ]
   },
   "spec": "doc/plan.rst",

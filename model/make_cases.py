@@ -376,6 +376,64 @@ def case_thirds():
     return superblocks
 
 
+# Short areas, so each pass comes round to a third soon after it left the
+# same third. In each of the first four superblocks, area 1 has four blocks,
+# areas 2 to 4 one TX_4X16 block each, and the skip headers after them make
+# area 5. In the last superblock every coding block has one luma transform
+# and skipped chroma, and every block is an area of its own, so each luma
+# block takes the third of the luma block before it.
+SHORT_AREA_LAYOUT = [
+    (0, 0, 16, 16, "16X16", "8X8", "8X8"),
+    (16, 0, 16, 16, "4X16", None, None),
+    (0, 16, 32, 16, None, None, None),
+    (32, 0, 32, 32, None, None, None),
+    (0, 32, 64, 32, None, None, None),
+]
+
+ONE_BLOCK_AREA_LAYOUT = [
+    (0, 0, 16, 16, "16X16", None, None),
+    (0, 16, 8, 16, "8X16", None, None),
+    (8, 16, 8, 16, "8X16", None, None),
+    (16, 0, 16, 32, "16X32", None, None),
+    (32, 0, 16, 32, "16X32", None, None),
+    (48, 0, 16, 32, "16X32", None, None),
+    (0, 32, 32, 32, "32X32", None, None),
+    (32, 32, 16, 32, "16X32", None, None),
+    (48, 32, 16, 32, "16X32", None, None),
+]
+
+
+def case_short_areas():
+    rng = random.Random(10010)
+
+    def fill_from(eobs):
+        def fill(block):
+            block["tx_class"] = 0
+            block["eob"] = eobs.pop(0)
+            block["levels"] = draw_levels(rng, block["eob"], "workload")
+        return fill
+
+    superblocks = []
+    for column in range(4):
+        eobs = [rng.randint(1, 4)] + [rng.randint(1, 64) for _ in range(3)]
+        eobs += [rng.randint(10, 64) for _ in range(3)]
+        blocks = build_superblock(SHORT_AREA_LAYOUT, column, True, fill_from(eobs))
+        for index in (3, 4, 5, 6):
+            blocks[index]["last_area"] = 1
+        superblocks.append(blocks)
+
+    eobs = [30, 0, 82, 141, 64, 0, 90, 0, 200]
+    blocks = build_superblock(ONE_BLOCK_AREA_LAYOUT, 4, True, fill_from(eobs))
+    for block in blocks:
+        block["last_area"] = 1
+    superblocks.append(blocks)
+
+    for blocks in superblocks:
+        blocks[-1]["last_area"] = 1
+        blocks[-1]["last_superblock"] = 1
+    return superblocks
+
+
 def case_reset(seed):
     rng = random.Random(seed)
     superblocks = []
@@ -395,6 +453,7 @@ CASES = {
     "reset_a": lambda: case_reset(7007),
     "reset_b": lambda: case_reset(8008),
     "thirds": case_thirds,
+    "short_areas": case_short_areas,
 }
 
 

@@ -2370,6 +2370,34 @@ module towanda_lmc_tb;
     check_counters();
   endtask
 
+  // SHORT AREAS AND A SLOW CODER
+  // The coder takes one beat in ready_period cycles. The stall is set up on
+  // the falling edge after each ready cycle, so the coder_ready process sees
+  // it on its next rising edge without a race.
+  int ready_period = 0;
+
+  always @(negedge clk) begin : coder_period
+    if (ready_period > 1 && ac_ready === 1'b1 && stall_left == 0)
+      stall_left = ready_period - 1;
+  end
+
+  task automatic test_short_areas();
+    ready_pct = 100;
+    stall_per_mille = 0;
+    q_rate_pct = 100;
+    link_must_stay_up = 1'b1;
+    start_register_monitor();
+    load_case("short_areas");
+    for (int period = 2; period <= 12; period++) begin
+      ready_period = period;
+      start_traffic();
+      wait_stream_done(20000);
+    end
+    ready_period = 0;
+    stop_register_monitor();
+    check_counters();
+  endtask
+
   // TEST SELECTION
   initial begin : main
     int watchdog_us;
@@ -2407,6 +2435,7 @@ module towanda_lmc_tb;
       "bist":       test_bist();
       "bist_fault": test_bist_fault();
       "regs":       test_regs();
+      "short_areas": test_short_areas();
       default:      fail({"unknown test ", test_name});
     endcase
     repeat (20)
