@@ -299,8 +299,21 @@ module lmc_fwd_pass (
       left_merged[8*position +: 8] = left_write_mask[position] ? context_value : left_units[8*position +: 8];
   end
 
+  // AREAS WALKED
+  // A third stays ready after this pass is done with it until the reverse
+  // pass is done too, so its old area is marked here and the mark is kept
+  // until the third is freed.
+  reg [2:0] third_walked;
+
+  always @(posedge clk) begin
+    if (rst)
+      third_walked <= 3'd0;
+    else
+      third_walked <= (third_walked & third_ready) | ({2'd0, fwd_done} << fwd_done_third);
+  end
+
   // Third 3 is never ready, and word step 3 writes zero.
-  wire [3:0]   ready_by_third = {1'b0, third_ready};
+  wire [3:0]   ready_by_third = {1'b0, third_ready & ~third_walked};
   wire [255:0] above_padded   = {64'd0, above_merged};
 
   // BLOCK SEQUENCER

@@ -415,6 +415,11 @@ module lmc_level_plane #(
   // A run can start from random register contents, so the checks wait until
   // reset has been asserted and released.
   reg reset_seen = 1'b0;
+
+  // pass done marks, forward in the even bit
+  wire [7:0] done_by_third = {2'b00, rev_done_seen[2], fwd_done_seen[2], rev_done_seen[1], fwd_done_seen[1],
+                              rev_done_seen[0], fwd_done_seen[0]};
+
   always @(posedge clk)
     if (rst)
       reset_seen <= 1'b1;
@@ -425,6 +430,10 @@ module lmc_level_plane #(
         else $error("reverse read of third %0d, which is not ready", rev_rd_third);
       a_fwd_read_ready: assert (!fwd_rd_take || fwd_target_ok)
         else $error("forward read of third %0d, which is not ready", fwd_rd_third);
+      a_rev_read_open: assert (!rev_rd_req || !done_by_third[2*rev_rd_third + 1])
+        else $error("reverse read of third %0d after its reverse done", rev_rd_third);
+      a_fwd_read_open: assert (!fwd_rd_take || !done_by_third[2*fwd_rd_third])
+        else $error("forward read of third %0d after its forward done", fwd_rd_third);
       a_write_filling: assert (!ing_wr_en || wr_target_ok)
         else $error("write to third %0d, which is not filling", ing_wr_third);
       a_rev_done_ready: assert (!rev_done || ((rev_done_third != 2'd3) && state_by_third[2*rev_done_third + 1]))
