@@ -145,7 +145,21 @@ module lmc_rev_pass #(
 
   assign rev_blk_start = start_plain || start_coded;
 
-  wire [3:0] ready_by_third = {1'b0, third_ready};   // third 3 is never ready
+  // AREAS WALKED
+  // The done of a third reaches the level plane only from the end of the
+  // pipeline, so the walk marks each third as it leaves it and takes no
+  // marked third. The mark clears while the third is not ready.
+  reg  [2:0] third_walked;
+  wire       third_left = block_end && hdr_last;
+
+  always @(posedge clk) begin
+    if (rst)
+      third_walked <= 3'd0;
+    else
+      third_walked <= (third_walked & third_ready) | ({2'd0, third_left} << third);
+  end
+
+  wire [3:0] ready_by_third = {1'b0, third_ready & ~third_walked};   // third 3 is never ready
   wire       third_taken    = (state == S_THIRD) && ready_by_third[third];
 
   always @(posedge clk) begin
