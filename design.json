@@ -83,6 +83,7 @@
       "+test=bist_fault",
       "+test=regs",
       "+test=rect_context"
+      "+test=short_areas"
     ]
   },
   "spec": "doc/plan.rst",

@@ -34,6 +34,7 @@ else
   set -- "+test=workload" "+test=mixed" "+test=stalls +seed=3" "+test=biglevels" \
     "+test=eobfull" "+test=thirds" "+test=core_reset" "+test=reg_reset" "+test=tap" "+test=bist" \
     "+test=bist_fault" "+test=regs" "+test=rect_context"
+    "+test=bist_fault" "+test=regs" "+test=short_areas"
 fi
 
 failed=0

@@ -2465,6 +2465,31 @@ module towanda_lmc_tb;
                      block + 1, checked, 4 * 63));
     else
       $display("rect_context: %0d base entries of TX_64X32 and TX_32X64 on their offsets", checked);
+  // SHORT AREAS AND A SLOW CODER
+  // The coder takes one beat in ready_period cycles. The stall is set up on
+  // the falling edge after each ready cycle, so the coder_ready process sees
+  // it on its next rising edge without a race.
+  int ready_period = 0;
+
+  always @(negedge clk) begin : coder_period
+    if (ready_period > 1 && ac_ready === 1'b1 && stall_left == 0)
+      stall_left = ready_period - 1;
+  end
+
+  task automatic test_short_areas();
+    ready_pct = 100;
+    stall_per_mille = 0;
+    q_rate_pct = 100;
+    link_must_stay_up = 1'b1;
+    start_register_monitor();
+    load_case("short_areas");
+    for (int period = 2; period <= 12; period++) begin
+      ready_period = period;
+      start_traffic();
+      wait_stream_done(20000);
+    end
+    ready_period = 0;
+    stop_register_monitor();
     check_counters();
   endtask
 
@@ -2506,6 +2531,7 @@ module towanda_lmc_tb;
       "bist_fault": test_bist_fault();
       "regs":       test_regs();
       "rect_context": test_rect_context();
+      "short_areas": test_short_areas();
       default:      fail({"unknown test ", test_name});
     endcase
     repeat (20)
