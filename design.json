@@ -81,7 +81,8 @@
       "+test=tap",
       "+test=bist",
       "+test=bist_fault",
-      "+test=regs"
+      "+test=regs",
+      "+test=reg_port_reset"
     ]
   },
   "spec": "doc/plan.rst",

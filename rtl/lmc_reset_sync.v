@@ -3,7 +3,8 @@ module lmc_reset_sync (
   input  clk,
   input  rst_in_n,
   input  scan_mode,
-  output rst_out
+  output rst_out,
+  output rst_guard
 );
 
   // ASYNCHRONOUS CLEAR PAIR
@@ -31,11 +32,17 @@ module lmc_reset_sync (
 
   // SYNCHRONOUS DISTRIBUTION
   // Two plain flops drive the reset tree, so that both of its edges are timed
-  // against this clock and an asynchronous assertion never reaches the logic.
+  // against this clock.
   reg [1:0] hold;
   always @(posedge clk)
     hold <= {hold[0], ~released};
 
   assign rst_out = hold[1];
+
+  // PORT GUARD
+  // Rises with the asynchronous clear and falls at the edge at which rst_out
+  // falls, so it also covers the two to three edges that rst_out takes to
+  // arrive. Its rising edge is untimed, so it is kept to port handshakes.
+  assign rst_guard = ~released | hold[0] | hold[1];
 
 endmodule

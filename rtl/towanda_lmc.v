@@ -56,21 +56,56 @@ module towanda_lmc #(
   // RESETS
   wire scan_mode;      // instruction register flop, carries the scan-mode case analysis
   wire rst;
+  wire rst_guard;
   wire axi_rst;
+  wire axi_rst_guard;
 
   lmc_reset_sync u_core_reset (
     .clk       (clk),
     .rst_in_n  (rst_n),
     .scan_mode (scan_mode),
-    .rst_out   (rst)
+    .rst_out   (rst),
+    .rst_guard (rst_guard)
   );
 
   lmc_reset_sync u_axi_reset (
     .clk       (s_axi_aclk),
     .rst_in_n  (s_axi_aresetn),
     .scan_mode (scan_mode),
-    .rst_out   (axi_rst)
+    .rst_out   (axi_rst),
+    .rst_guard (axi_rst_guard)
   );
+
+  // PORT GUARDS
+  // rst and axi_rst act two to three edges after their ports fall, so each
+  // port's handshake outputs are also held low by its reset guard. The
+  // register port takes its valids through the guard too, so that the slave
+  // takes nothing that the master sees refused. An ERRORS write or LAT_MAX
+  // read taken that way would still act in the core.
+  wire ingest_credit;
+  wire ingest_link_up;
+  wire buffer_valid;
+  wire coder_link_up;
+
+  assign q_credit   = ingest_credit & ~rst_guard;
+  assign q_link_up  = ingest_link_up & ~rst_guard;
+  assign ac_valid   = buffer_valid & ~rst_guard;
+  assign ac_link_up = coder_link_up & ~rst_guard;
+
+  wire regs_awvalid = s_axi_awvalid & ~axi_rst_guard;
+  wire regs_wvalid  = s_axi_wvalid & ~axi_rst_guard;
+  wire regs_arvalid = s_axi_arvalid & ~axi_rst_guard;
+  wire regs_awready;
+  wire regs_wready;
+  wire regs_arready;
+  wire regs_bvalid;
+  wire regs_rvalid;
+
+  assign s_axi_awready = regs_awready & ~axi_rst_guard;
+  assign s_axi_wready  = regs_wready & ~axi_rst_guard;
+  assign s_axi_arready = regs_arready & ~axi_rst_guard;
+  assign s_axi_bvalid  = regs_bvalid & ~axi_rst_guard;
+  assign s_axi_rvalid  = regs_rvalid & ~axi_rst_guard;
 
   // INGEST TO LEVEL PLANE
   wire         link_enable;
@@ -200,8 +235,8 @@ module towanda_lmc #(
     .q_valid        (q_valid),
     .q_header       (q_header),
     .q_data         (q_data),
-    .q_credit       (q_credit),
-    .q_link_up      (q_link_up),
+    .q_credit       (ingest_credit),
+    .q_link_up      (ingest_link_up),
     .link_enable    (link_enable),
     .drain          (drain),
     .ingest_empty   (ingest_empty),
@@ -425,7 +460,7 @@ module towanda_lmc #(
     .beat_last      (beat_last),
     .beat_count     (beat_count),
     .beat_room      (beat_room),
-    .ac_valid       (ac_valid),
+    .ac_valid       (buffer_valid),
     .ac_data        (ac_data),
     .ac_last        (ac_last),
     .ac_ready       (ac_ready),
@@ -443,20 +478,20 @@ module towanda_lmc #(
     .clk           (clk),
     .rst           (rst),
     .scan_mode     (scan_mode),
-    .s_axi_awvalid (s_axi_awvalid),
-    .s_axi_awready (s_axi_awready),
+    .s_axi_awvalid (regs_awvalid),
+    .s_axi_awready (regs_awready),
     .s_axi_awaddr  (s_axi_awaddr),
-    .s_axi_wvalid  (s_axi_wvalid),
-    .s_axi_wready  (s_axi_wready),
+    .s_axi_wvalid  (regs_wvalid),
+    .s_axi_wready  (regs_wready),
     .s_axi_wdata   (s_axi_wdata),
     .s_axi_wstrb   (s_axi_wstrb),
-    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bvalid  (regs_bvalid),
     .s_axi_bready  (s_axi_bready),
     .s_axi_bresp   (s_axi_bresp),
-    .s_axi_arvalid (s_axi_arvalid),
-    .s_axi_arready (s_axi_arready),
+    .s_axi_arvalid (regs_arvalid),
+    .s_axi_arready (regs_arready),
     .s_axi_araddr  (s_axi_araddr),
-    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rvalid  (regs_rvalid),
     .s_axi_rready  (s_axi_rready),
     .s_axi_rdata   (s_axi_rdata),
     .s_axi_rresp   (s_axi_rresp),
@@ -469,7 +504,7 @@ module towanda_lmc #(
     .lat_valid     (lat_valid),
     .lat_cycles    (lat_cycles),
     .blk_done      (blk_done),
-    .link_up       (q_link_up),
+    .link_up       (ingest_link_up),
     .bist_pending  (bist_pending),
     .bist_running  (bist_running),
     .core_idle     (core_idle)
@@ -504,7 +539,7 @@ module towanda_lmc #(
     .bist_done     (bist_done),
     .bist_flags    (bist_flags),
     .link_enable   (link_enable),
-    .coder_link_up (ac_link_up)
+    .coder_link_up (coder_link_up)
   );
 
 endmodule

@@ -2370,6 +2370,179 @@ module towanda_lmc_tb;
     check_counters();
   endtask
 
+  // REGISTER PORT RESET
+  // The five handshake outputs are sampled 20 ps ahead of each s_axi_aclk
+  // edge, which is where that edge takes them. Resets fall and rise at
+  // least 50 ps away from an edge, so the samples are never ambiguous.
+  localparam real PORT_SAMPLE_LEAD = 0.02;
+  localparam int  PORT_PULSES      = 16;
+
+  event port_sample;
+  bit   port_watch = 1'b0;
+  int   port_low_edges = 0;
+
+  task automatic port_sampler();
+    while (port_watch) begin
+      @(posedge s_axi_aclk);
+      #(period_ns * 2.0 - PORT_SAMPLE_LEAD);
+      if (s_axi_aresetn === 1'b0) begin
+        port_low_edges++;
+        if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
+          fail($sformatf("edge %0d of s_axi_aresetn low: awready %b wready %b arready %b bvalid %b rvalid %b",
+                         port_low_edges, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid,
+                         s_axi_rvalid));
+      end else begin
+        port_low_edges = 0;
+      end
+      -> port_sample;
+    end
+  endtask
+
+  // A SCRATCH write offered from the moment of the release, with bready
+  // high, must be answered OKAY and read back. Nothing else may answer.
+  task automatic write_after_release(input logic [31:0] value, input string when);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit address_done;
+    bit data_done;
+    bit answered;
+    int taken_at;
+    axi_write_busy = 1'b1;
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = REG_SCRATCH;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = value;
+    s_axi_wstrb = 4'hF;
+    s_axi_bready = 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    answered = 1'b0;
+    taken_at = -1;
+    for (int waited = 0; waited < 40 && !answered; waited++) begin
+      @(port_sample);
+      if (s_axi_rvalid !== 1'b0)
+        fail($sformatf("%s: rvalid %b with no read outstanding", when, s_axi_rvalid));
+      if (s_axi_bvalid === 1'b1) begin
+        if (!(address_done && data_done))
+          fail($sformatf("%s: bvalid before the write was taken", when));
+        answered = 1'b1;
+        response = s_axi_bresp;
+      end
+      if (s_axi_awvalid && s_axi_awready === 1'b1)
+        address_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready === 1'b1)
+        data_done = 1'b1;
+      if (address_done && data_done && taken_at < 0)
+        taken_at = waited + 1;
+      @(posedge s_axi_aclk);
+      #(period_ns * 0.25);
+      if (address_done)
+        s_axi_awvalid = 1'b0;
+      if (data_done)
+        s_axi_wvalid = 1'b0;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    axi_write_busy = 1'b0;
+    if (!answered) begin
+      fail($sformatf("%s: SCRATCH write not answered", when));
+      return;
+    end
+    if (response !== RESP_OKAY)
+      fail($sformatf("%s: SCRATCH write answered %0d", when, response));
+    $display("%s: write taken at edge %0d after the release", when, taken_at);
+    reg_read(REG_SCRATCH, data);
+    if (data !== value)
+      fail($sformatf("%s: SCRATCH reads %h after a write of %h answered OKAY", when, data, value));
+  endtask
+
+  task automatic test_reg_port_reset();
+    real phase;
+    real width;
+    real release_phase;
+    bit address_done;
+    bit data_done;
+    bit read_done;
+
+    port_watch = 1'b1;
+    fork
+      port_sampler();
+    join_none
+
+    // responses held, then 20 register cycles of reset
+    axi_read_busy = 1'b1;
+    axi_write_busy = 1'b1;
+    axi_align();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = REG_SCRATCH;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = 32'hFEED_0001;
+    s_axi_wstrb = 4'hF;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = REG_ID;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    read_done = 1'b0;
+    repeat (4) begin
+      @(port_sample);
+      address_done |= s_axi_awvalid && s_axi_awready === 1'b1;
+      data_done |= s_axi_wvalid && s_axi_wready === 1'b1;
+      read_done |= s_axi_arvalid && s_axi_arready === 1'b1;
+      @(posedge s_axi_aclk);
+      #(period_ns * 0.25);
+      s_axi_awvalid = s_axi_awvalid && !address_done;
+      s_axi_wvalid = s_axi_wvalid && !data_done;
+      s_axi_arvalid = s_axi_arvalid && !read_done;
+    end
+    @(port_sample);
+    if (s_axi_bvalid !== 1'b1 || s_axi_rvalid !== 1'b1)
+      fail($sformatf("held responses not up before the reset: bvalid %b rvalid %b", s_axi_bvalid,
+                     s_axi_rvalid));
+    @(posedge s_axi_aclk);
+    #(period_ns * 0.7);
+    s_axi_aresetn = 1'b0;
+    repeat (20)
+      @(posedge s_axi_aclk);
+    #(period_ns * 0.6);
+    s_axi_aresetn = 1'b1;
+    axi_read_busy = 1'b0;
+    axi_write_busy = 1'b0;
+    write_after_release(32'hFEED_0002, "after 20 cycles of reset with held responses");
+
+    // idle port, 20 register cycles of reset
+    repeat (8)
+      @(posedge s_axi_aclk);
+    #(period_ns * 1.3);
+    s_axi_aresetn = 1'b0;
+    repeat (20)
+      @(posedge s_axi_aclk);
+    #(period_ns * 1.1);
+    s_axi_aresetn = 1'b1;
+    write_after_release(32'hFEED_0003, "after 20 cycles of reset on an idle port");
+
+    // short pulses at random phases, the write at the first edge after each
+    for (int pulse = 0; pulse < PORT_PULSES; pulse++) begin
+      phase = 0.05 + 0.01 * misc_range(191);
+      width = 0.2 + 0.01 * misc_range(401);
+      release_phase = phase + width - 2.0 * $floor((phase + width) / 2.0);
+      if (release_phase < 0.05 || release_phase > 1.95)
+        width = (width > 4.0) ? width - 0.1 : width + 0.1;
+      repeat (2 + misc_range(4))
+        @(posedge s_axi_aclk);
+      #(phase * period_ns);
+      s_axi_aresetn = 1'b0;
+      #(width * period_ns);
+      s_axi_aresetn = 1'b1;
+      write_after_release(32'hA000_0000 + pulse, $sformatf("pulse %0d of %0.2f ns at %0.2f ns after an edge",
+                                                           pulse, width, phase));
+    end
+
+    port_watch = 1'b0;
+    reg_expect(REG_ID, ID_VALUE);
+    check_counters();
+  endtask
+
   // TEST SELECTION
   initial begin : main
     int watchdog_us;
@@ -2407,6 +2580,7 @@ module towanda_lmc_tb;
       "bist":       test_bist();
       "bist_fault": test_bist_fault();
       "regs":       test_regs();
+      "reg_port_reset": test_reg_port_reset();
       default:      fail({"unknown test ", test_name});
     endcase
     repeat (20)
