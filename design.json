@@ -82,7 +82,8 @@
       "+test=bist",
       "+test=bist_fault",
       "+test=regs",
-      "+test=reg_port_reset"
+      "+test=reg_port_reset",
+      "+test=header_bsize"
     ]
   },
   "spec": "doc/plan.rst",

@@ -124,8 +124,10 @@ module lmc_ingest (
   wire [7:0]  max_words   = eob_max[10:3];
   wire [7:0]  legal_words = eob_bad ? max_words : raw_beats[7:0];
 
-  // Skip headers carry no transform, so only their plane is checked.
-  wire        field_bad  = plane_bad | (~raw_skip & (tx_bad | class_bad | eob_bad));
+  // Skip headers carry no transform, so only their plane and block size are
+  // checked. A block size above BLOCK_64X16 is coded as BLOCK_4X4 downstream.
+  wire        block_size_bad = pin_data[24:20] > 5'd21;
+  wire        field_bad  = plane_bad | block_size_bad | (~raw_skip & (tx_bad | class_bad | eob_bad));
   wire [42:0] hdr_legal  = raw_skip ? {pin_data[42:9], plane_legal, pin_data[6:0]}
                                     : {pin_data[42:20], eob_legal, plane_legal, class_legal, tx_legal};
   wire [8:0]  hdr_beats  = raw_skip ? 9'd0 : raw_beats;

@@ -2543,6 +2543,109 @@ module towanda_lmc_tb;
     check_counters();
   endtask
 
+  // PLANE BLOCK SIZE
+  // Every superblock holds one block in the top-left corner of a top-row
+  // superblock, so no context is read and each codes alike whatever came
+  // before. A TX_4X4 block (eob 5) gives one beat of 11 entries, a skip
+  // header one beat of pads. A plane block size above 21 is coded as
+  // BLOCK_4X4, which gives the same beat as block size 0.
+  localparam logic [127:0] BSIZE_BLOCK = 128'h380_0000_0A00;
+  localparam logic [127:0] BSIZE_SKIP  = 128'h780_0000_0000;
+  localparam logic [127:0] BSIZE_LEVELS = 128'h0001_0002_0000_FFFF_0003;
+  localparam logic [255:0] BSIZE_BEAT =
+    256'h0000_0000_0000_0000_0000_7401_6000_5080_4030_4090_40C0_41A0_3800_2800_2200_1000;
+
+  // The read is accepted at the last s_axi_aclk edge up to two clk edges
+  // after the edge that samples the header, or at the first one after that,
+  // and returns ERRORS from before its edge.
+  task automatic bsize_superblock(input bit skip, input int block_size, input bit read_late);
+    logic [127:0] header;
+    longint sampled;
+    longint accepted;
+    logic [31:0] data;
+    bit bad;
+    header = skip ? BSIZE_SKIP : BSIZE_BLOCK;
+    header[24:20] = block_size[4:0];
+    bad = block_size > 21;
+    stim_mem[0] = {2'b01, header};
+    stim_mem[1] = {2'b00, BSIZE_LEVELS};
+    stim_count = skip ? 1 : 2;
+    expect_mem[0] = {4'b0001, skip ? 256'd0 : BSIZE_BEAT};
+    expect_count = 1;
+    area_start[0] = 0;
+    area_count = 1;
+    if (skip)
+      case_name = $sformatf("skip header with block size %0d", block_size);
+    else
+      case_name = $sformatf("TX_4X4 block with block size %0d", block_size);
+    case_blocks = 1;
+    case_superblocks = 1;
+    case_header_error = bad ? 2 : 0;
+    while (axi_read_busy)
+      @(posedge s_axi_aclk);
+    axi_read_busy = 1'b1;
+    start_traffic();
+
+    sampled = -1;
+    while (sampled < 0) begin
+      @(posedge clk);
+      if (q_valid === 1'b1 && q_header === 1'b1)
+        sampled = cycle;
+    end
+    while (cycle < sampled + (read_late ? 2 : 0))
+      @(posedge clk);
+    #(period_ns * 0.25);
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = REG_ERRORS;
+    s_axi_rready = 1'b1;
+    @(posedge s_axi_aclk);
+    accepted = cycle;
+    #(period_ns * 0.25);
+    s_axi_arvalid = 1'b0;
+    data = s_axi_rdata;
+    if (s_axi_rvalid !== 1'b1)
+      fail($sformatf("%s: ERRORS read not accepted at clk edge %0d", case_name, accepted));
+    else if (read_late && data[0] !== bad)
+      fail($sformatf("%s: ERRORS.HEADER %b in a read accepted %0d clk edges after the header was sampled",
+                     case_name, data[0], accepted - sampled));
+    else if (!read_late && data[0] !== 1'b0)
+      fail($sformatf("%s: ERRORS.HEADER already set in a read accepted %0d clk edges after the header was sampled",
+                     case_name, accepted - sampled));
+    else
+      $display("%s: ERRORS.HEADER %b in the read accepted %0d clk edges after the header was sampled",
+               case_name, data[0], accepted - sampled);
+    @(posedge s_axi_aclk);
+    #(period_ns * 0.25);
+    s_axi_rready = 1'b0;
+    axi_read_busy = 1'b0;
+    wait_stream_done(2000);
+
+    reg_expect(REG_ERRORS, {31'd0, bad});
+    reg_expect(REG_STATUS, {27'd0, bad, 4'h9});
+    if (bad) begin
+      reg_write(REG_ERRORS, 32'h0000_0001);
+      reg_expect(REG_ERRORS, 32'd0);
+      header_error_seen = 1'b0;
+    end
+  endtask
+
+  task automatic test_header_bsize();
+    ready_pct = 100;
+    q_rate_pct = 100;
+    link_must_stay_up = 1'b1;
+
+    // a tile with legal block sizes
+    bsize_superblock(1'b0, 0, 1'b1);
+    bsize_superblock(1'b1, 21, 1'b1);
+
+    // each size above 21, in a block and in a skip header
+    for (int block_size = 22; block_size < 32; block_size++) begin
+      bsize_superblock(1'b0, block_size, block_size % 2 == 0);
+      bsize_superblock(1'b1, block_size, block_size % 2 == 1);
+    end
+    check_counters();
+  endtask
+
   // TEST SELECTION
   initial begin : main
     int watchdog_us;
@@ -2581,6 +2684,7 @@ module towanda_lmc_tb;
       "bist_fault": test_bist_fault();
       "regs":       test_regs();
       "reg_port_reset": test_reg_port_reset();
+      "header_bsize": test_header_bsize();
       default:      fail({"unknown test ", test_name});
     endcase
     repeat (20)
