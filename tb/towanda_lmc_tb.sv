@@ -2557,8 +2557,10 @@ module towanda_lmc_tb;
 
   // The read is accepted at the last s_axi_aclk edge up to two clk edges
   // after the edge that samples the header, or at the first one after that,
-  // and returns ERRORS from before its edge.
-  task automatic bsize_superblock(input bit skip, input int block_size, input bit read_late);
+  // and returns ERRORS from before its edge. A delay of one clk cycle before
+  // the stream moves the header to the other s_axi_aclk phase.
+  task automatic bsize_superblock(input bit skip, input int block_size, input bit read_late,
+                                  input bit delay);
     logic [127:0] header;
     longint sampled;
     longint accepted;
@@ -2584,6 +2586,10 @@ module towanda_lmc_tb;
     while (axi_read_busy)
       @(posedge s_axi_aclk);
     axi_read_busy = 1'b1;
+    @(posedge s_axi_aclk);
+    repeat (delay)
+      @(posedge clk);
+    #(period_ns * 0.25);
     start_traffic();
 
     sampled = -1;
@@ -2635,13 +2641,13 @@ module towanda_lmc_tb;
     link_must_stay_up = 1'b1;
 
     // a tile with legal block sizes
-    bsize_superblock(1'b0, 0, 1'b1);
-    bsize_superblock(1'b1, 21, 1'b1);
+    bsize_superblock(1'b0, 0, 1'b1, 1'b0);
+    bsize_superblock(1'b1, 21, 1'b1, 1'b1);
 
     // each size above 21, in a block and in a skip header
     for (int block_size = 22; block_size < 32; block_size++) begin
-      bsize_superblock(1'b0, block_size, block_size % 2 == 0);
-      bsize_superblock(1'b1, block_size, block_size % 2 == 1);
+      bsize_superblock(1'b0, block_size, block_size % 2 == 0, block_size / 2 % 2 == 1);
+      bsize_superblock(1'b1, block_size, block_size % 2 == 1, block_size / 2 % 2 == 1);
     end
     check_counters();
   endtask
