@@ -71,19 +71,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=mixed",
+      "+test=mixed,rect_context",
       "+test=stalls +seed=3",
       "+test=biglevels",
       "+test=eobfull",
-      "+test=thirds",
+      "+test=thirds,short_areas",
       "+test=core_reset",
-      "+test=reg_reset",
+      "+test=reg_reset,reg_port_reset",
       "+test=tap",
       "+test=bist",
       "+test=bist_fault",
-      "+test=regs",
-      "+test=rect_context"
-      "+test=short_areas"
+      "+test=regs,header_bsize"
     ]
   },
   "spec": "doc/plan.rst",

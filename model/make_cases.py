@@ -395,6 +395,9 @@ def case_rect_context():
 
     superblocks = [build_superblock(layout, column, True, fill) for column, layout in enumerate(layouts)]
     close_areas(superblocks)
+    return superblocks
+
+
 # Short areas, so each pass comes round to a third soon after it left the
 # same third. In each of the first four superblocks, area 1 has four blocks,
 # areas 2 to 4 one TX_4X16 block each, and the skip headers after them make

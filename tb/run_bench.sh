@@ -1,4 +1,4 @@
-#!/bin/sh
+#!/bin/bash
 set -u
 
 cd "$(dirname "$0")/.."
@@ -26,15 +26,14 @@ if [ ! -x "$BUILD/obj/Vtowanda_lmc_tb" ]; then
 fi
 
 # RUNS
-# One argument list runs alone, for example: tb/run_bench.sh +test=stalls +seed=7
+# The runs are the sign-off's, as design.json lists them. One argument list
+# runs alone, for example: tb/run_bench.sh +test=stalls +seed=7
 # START=2 START_SEED=N begins from random flop and memory contents, START=1 from all ones.
 if [ $# -gt 0 ]; then
   set -- "$*"
 else
-  set -- "+test=workload" "+test=mixed" "+test=stalls +seed=3" "+test=biglevels" \
-    "+test=eobfull" "+test=thirds" "+test=core_reset" "+test=reg_reset" "+test=tap" "+test=bist" \
-    "+test=bist_fault" "+test=regs" "+test=rect_context"
-    "+test=bist_fault" "+test=regs" "+test=short_areas"
+  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+  set -- "${runs[@]}"
 fi
 
 failed=0

@@ -2465,6 +2465,9 @@ module towanda_lmc_tb;
                      block + 1, checked, 4 * 63));
     else
       $display("rect_context: %0d base entries of TX_64X32 and TX_32X64 on their offsets", checked);
+    check_counters();
+  endtask
+
   // SHORT AREAS AND A SLOW CODER
   // The coder takes one beat in ready_period cycles. The stall is set up on
   // the falling edge after each ready cycle, so the coder_ready process sees
@@ -2493,9 +2496,371 @@ module towanda_lmc_tb;
     check_counters();
   endtask
 
+  // REGISTER PORT RESET
+  // The five handshake outputs are sampled 20 ps ahead of each s_axi_aclk
+  // edge, which is where that edge takes them. Resets fall and rise at
+  // least 50 ps away from an edge, so the samples are never ambiguous.
+  localparam real PORT_SAMPLE_LEAD = 0.02;
+  localparam int  PORT_PULSES      = 16;
+
+  event port_sample;
+  bit   port_watch = 1'b0;
+  int   port_low_edges = 0;
+
+  task automatic port_sampler();
+    while (port_watch) begin
+      @(posedge s_axi_aclk);
+      #(period_ns * 2.0 - PORT_SAMPLE_LEAD);
+      if (s_axi_aresetn === 1'b0) begin
+        port_low_edges++;
+        if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
+          fail($sformatf("edge %0d of s_axi_aresetn low: awready %b wready %b arready %b bvalid %b rvalid %b",
+                         port_low_edges, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid,
+                         s_axi_rvalid));
+      end else begin
+        port_low_edges = 0;
+      end
+      -> port_sample;
+    end
+  endtask
+
+  // A SCRATCH write offered from the moment of the release, with bready
+  // high, must be answered OKAY and read back. Nothing else may answer.
+  task automatic write_after_release(input logic [31:0] value, input string when);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit address_done;
+    bit data_done;
+    bit answered;
+    int taken_at;
+    axi_write_busy = 1'b1;
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = REG_SCRATCH;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = value;
+    s_axi_wstrb = 4'hF;
+    s_axi_bready = 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    answered = 1'b0;
+    taken_at = -1;
+    for (int waited = 0; waited < 40 && !answered; waited++) begin
+      @(port_sample);
+      if (s_axi_rvalid !== 1'b0)
+        fail($sformatf("%s: rvalid %b with no read outstanding", when, s_axi_rvalid));
+      if (s_axi_bvalid === 1'b1) begin
+        if (!(address_done && data_done))
+          fail($sformatf("%s: bvalid before the write was taken", when));
+        answered = 1'b1;
+        response = s_axi_bresp;
+      end
+      if (s_axi_awvalid && s_axi_awready === 1'b1)
+        address_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready === 1'b1)
+        data_done = 1'b1;
+      if (address_done && data_done && taken_at < 0)
+        taken_at = waited + 1;
+      @(posedge s_axi_aclk);
+      #(period_ns * 0.25);
+      if (address_done)
+        s_axi_awvalid = 1'b0;
+      if (data_done)
+        s_axi_wvalid = 1'b0;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    axi_write_busy = 1'b0;
+    if (!answered) begin
+      fail($sformatf("%s: SCRATCH write not answered", when));
+      return;
+    end
+    if (response !== RESP_OKAY)
+      fail($sformatf("%s: SCRATCH write answered %0d", when, response));
+    $display("%s: write taken at edge %0d after the release", when, taken_at);
+    reg_read(REG_SCRATCH, data);
+    if (data !== value)
+      fail($sformatf("%s: SCRATCH reads %h after a write of %h answered OKAY", when, data, value));
+  endtask
+
+  task automatic test_reg_port_reset();
+    real phase;
+    real width;
+    real release_phase;
+    bit address_done;
+    bit data_done;
+    bit read_done;
+
+    port_watch = 1'b1;
+    fork
+      port_sampler();
+    join_none
+
+    // responses held, then 20 register cycles of reset
+    axi_read_busy = 1'b1;
+    axi_write_busy = 1'b1;
+    axi_align();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = REG_SCRATCH;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = 32'hFEED_0001;
+    s_axi_wstrb = 4'hF;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = REG_ID;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    read_done = 1'b0;
+    repeat (4) begin
+      @(port_sample);
+      address_done |= s_axi_awvalid && s_axi_awready === 1'b1;
+      data_done |= s_axi_wvalid && s_axi_wready === 1'b1;
+      read_done |= s_axi_arvalid && s_axi_arready === 1'b1;
+      @(posedge s_axi_aclk);
+      #(period_ns * 0.25);
+      s_axi_awvalid = s_axi_awvalid && !address_done;
+      s_axi_wvalid = s_axi_wvalid && !data_done;
+      s_axi_arvalid = s_axi_arvalid && !read_done;
+    end
+    @(port_sample);
+    if (s_axi_bvalid !== 1'b1 || s_axi_rvalid !== 1'b1)
+      fail($sformatf("held responses not up before the reset: bvalid %b rvalid %b", s_axi_bvalid,
+                     s_axi_rvalid));
+    @(posedge s_axi_aclk);
+    #(period_ns * 0.7);
+    s_axi_aresetn = 1'b0;
+    repeat (20)
+      @(posedge s_axi_aclk);
+    #(period_ns * 0.6);
+    s_axi_aresetn = 1'b1;
+    axi_read_busy = 1'b0;
+    axi_write_busy = 1'b0;
+    write_after_release(32'hFEED_0002, "after 20 cycles of reset with held responses");
+
+    // idle port, 20 register cycles of reset
+    repeat (8)
+      @(posedge s_axi_aclk);
+    #(period_ns * 1.3);
+    s_axi_aresetn = 1'b0;
+    repeat (20)
+      @(posedge s_axi_aclk);
+    #(period_ns * 1.1);
+    s_axi_aresetn = 1'b1;
+    write_after_release(32'hFEED_0003, "after 20 cycles of reset on an idle port");
+
+    // short pulses at random phases, the write at the first edge after each
+    for (int pulse = 0; pulse < PORT_PULSES; pulse++) begin
+      phase = 0.05 + 0.01 * misc_range(191);
+      width = 0.2 + 0.01 * misc_range(401);
+      release_phase = phase + width - 2.0 * $floor((phase + width) / 2.0);
+      if (release_phase < 0.05 || release_phase > 1.95)
+        width = (width > 4.0) ? width - 0.1 : width + 0.1;
+      repeat (2 + misc_range(4))
+        @(posedge s_axi_aclk);
+      #(phase * period_ns);
+      s_axi_aresetn = 1'b0;
+      #(width * period_ns);
+      s_axi_aresetn = 1'b1;
+      write_after_release(32'hA000_0000 + pulse, $sformatf("pulse %0d of %0.2f ns at %0.2f ns after an edge",
+                                                           pulse, width, phase));
+    end
+
+    port_watch = 1'b0;
+    reg_expect(REG_ID, ID_VALUE);
+    check_counters();
+  endtask
+
+  // PLANE BLOCK SIZE
+  // Every superblock holds one block in the top-left corner of a top-row
+  // superblock, so no context is read and each codes alike whatever came
+  // before. A TX_4X4 block (eob 5) gives one beat of 11 entries, a skip
+  // header one beat of pads. A plane block size above 21 is coded as
+  // BLOCK_4X4, which gives the same beat as block size 0.
+  localparam logic [127:0] BSIZE_BLOCK = 128'h380_0000_0A00;
+  localparam logic [127:0] BSIZE_SKIP  = 128'h780_0000_0000;
+  localparam logic [127:0] BSIZE_LEVELS = 128'h0001_0002_0000_FFFF_0003;
+  localparam logic [255:0] BSIZE_BEAT =
+    256'h0000_0000_0000_0000_0000_7401_6000_5080_4030_4090_40C0_41A0_3800_2800_2200_1000;
+
+  // The read is accepted at the last s_axi_aclk edge up to two clk edges
+  // after the edge that samples the header, or at the first one after that,
+  // and returns ERRORS from before its edge. A delay of one clk cycle before
+  // the stream moves the header to the other s_axi_aclk phase.
+  task automatic bsize_superblock(input bit skip, input int block_size, input bit read_late,
+                                  input bit delay);
+    logic [127:0] header;
+    longint sampled;
+    longint accepted;
+    logic [31:0] data;
+    bit bad;
+    header = skip ? BSIZE_SKIP : BSIZE_BLOCK;
+    header[24:20] = block_size[4:0];
+    bad = block_size > 21;
+    stim_mem[0] = {2'b01, header};
+    stim_mem[1] = {2'b00, BSIZE_LEVELS};
+    stim_count = skip ? 1 : 2;
+    expect_mem[0] = {4'b0001, skip ? 256'd0 : BSIZE_BEAT};
+    expect_count = 1;
+    area_start[0] = 0;
+    area_count = 1;
+    if (skip)
+      case_name = $sformatf("skip header with block size %0d", block_size);
+    else
+      case_name = $sformatf("TX_4X4 block with block size %0d", block_size);
+    case_blocks = 1;
+    case_superblocks = 1;
+    case_header_error = bad ? 2 : 0;
+    while (axi_read_busy)
+      @(posedge s_axi_aclk);
+    axi_read_busy = 1'b1;
+    @(posedge s_axi_aclk);
+    repeat (delay)
+      @(posedge clk);
+    #(period_ns * 0.25);
+    start_traffic();
+
+    sampled = -1;
+    while (sampled < 0) begin
+      @(posedge clk);
+      if (q_valid === 1'b1 && q_header === 1'b1)
+        sampled = cycle;
+    end
+    while (cycle < sampled + (read_late ? 2 : 0))
+      @(posedge clk);
+    #(period_ns * 0.25);
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = REG_ERRORS;
+    s_axi_rready = 1'b1;
+    @(posedge s_axi_aclk);
+    accepted = cycle;
+    #(period_ns * 0.25);
+    s_axi_arvalid = 1'b0;
+    data = s_axi_rdata;
+    if (s_axi_rvalid !== 1'b1)
+      fail($sformatf("%s: ERRORS read not accepted at clk edge %0d", case_name, accepted));
+    else if (read_late && data[0] !== bad)
+      fail($sformatf("%s: ERRORS.HEADER %b in a read accepted %0d clk edges after the header was sampled",
+                     case_name, data[0], accepted - sampled));
+    else if (!read_late && data[0] !== 1'b0)
+      fail($sformatf("%s: ERRORS.HEADER already set in a read accepted %0d clk edges after the header was sampled",
+                     case_name, accepted - sampled));
+    else
+      $display("%s: ERRORS.HEADER %b in the read accepted %0d clk edges after the header was sampled",
+               case_name, data[0], accepted - sampled);
+    @(posedge s_axi_aclk);
+    #(period_ns * 0.25);
+    s_axi_rready = 1'b0;
+    axi_read_busy = 1'b0;
+    wait_stream_done(2000);
+
+    reg_expect(REG_ERRORS, {31'd0, bad});
+    reg_expect(REG_STATUS, {27'd0, bad, 4'h9});
+    if (bad) begin
+      reg_write(REG_ERRORS, 32'h0000_0001);
+      reg_expect(REG_ERRORS, 32'd0);
+      header_error_seen = 1'b0;
+    end
+  endtask
+
+  task automatic test_header_bsize();
+    ready_pct = 100;
+    q_rate_pct = 100;
+    link_must_stay_up = 1'b1;
+
+    // a tile with legal block sizes
+    bsize_superblock(1'b0, 0, 1'b1, 1'b0);
+    bsize_superblock(1'b1, 21, 1'b1, 1'b1);
+
+    // each size above 21, in a block and in a skip header
+    for (int block_size = 22; block_size < 32; block_size++) begin
+      bsize_superblock(1'b0, block_size, block_size % 2 == 0, block_size / 2 % 2 == 1);
+      bsize_superblock(1'b1, block_size, block_size % 2 == 1, block_size / 2 % 2 == 1);
+    end
+    check_counters();
+  endtask
+
   // TEST SELECTION
+  // A run may name several tests, separated by commas. Each one after the
+  // first starts from a new power-up with the bench's settings at their
+  // defaults, so that related tests share one of the sign-off's runs.
+  typedef string name_list[$];
+
+  function automatic name_list split_tests(string names);
+    name_list tests;
+    int start = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        tests.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    return tests;
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+        "workload":       test_workload();
+        "mixed":          test_mixed();
+        "stalls":         test_stalls();
+        "biglevels":      test_biglevels();
+        "eobfull":        test_eobfull();
+        "thirds":         test_thirds();
+        "core_reset":     test_core_reset();
+        "reg_reset":      test_reg_reset();
+        "tap":            test_tap();
+        "bist":           test_bist();
+        "bist_fault":     test_bist_fault();
+        "regs":           test_regs();
+        "rect_context":   test_rect_context();
+        "short_areas":    test_short_areas();
+        "reg_port_reset": test_reg_port_reset();
+        "header_bsize":   test_header_bsize();
+      default:        fail({"unknown test ", name});
+    endcase
+  endtask
+
+  task automatic restart();
+    stop_register_monitor();
+    blocks_last_read = '0;
+    tap_at_reset = 1'b1;
+    q_enable = 1'b0;
+    ready_pct = 100;
+    stall_per_mille = 0;
+    stall_left = 0;
+    ready_period = 0;
+    q_rate_pct = 100;
+    area_gap = 0;
+    link_must_stay_up = 1'b0;
+    link_must_stay_down = 1'b0;
+    link_error_expected = 1'b0;
+    inject_beat = 1'b0;
+    header_error_seen = 1'b0;
+    header_error_unsure = 1'b0;
+    ac_link_low_seen = 1'b0;
+    sb_taken = 0;
+    sb_open_entries = 0;
+    blocks_done = 0;
+    foreach (sb_history[i])
+      sb_history[i] = 0;
+    expect_index = 0;
+    expect_count = 0;
+    q_index = 0;
+    stim_count = 0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    tap_tms = 1'b1;
+    tap_tdi = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    repeat (8)
+      @(posedge clk);
+    power_up();
+  endtask
+
   initial begin : main
     int watchdog_us;
+    name_list tests;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -2517,23 +2882,12 @@ module towanda_lmc_tb;
     join_none
 
     power_up();
-    case (test_name)
-      "workload":   test_workload();
-      "mixed":      test_mixed();
-      "stalls":     test_stalls();
-      "biglevels":  test_biglevels();
-      "eobfull":    test_eobfull();
-      "thirds":     test_thirds();
-      "core_reset": test_core_reset();
-      "reg_reset":  test_reg_reset();
-      "tap":        test_tap();
-      "bist":       test_bist();
-      "bist_fault": test_bist_fault();
-      "regs":       test_regs();
-      "rect_context": test_rect_context();
-      "short_areas": test_short_areas();
-      default:      fail({"unknown test ", test_name});
-    endcase
+    tests = split_tests(test_name);
+    foreach (tests[i]) begin
+      if (i > 0)
+        restart();
+      run_test(tests[i]);
+    end
     repeat (20)
       @(posedge clk);
     finish_run();
