@@ -81,7 +81,9 @@
       "+test=tap",
       "+test=bist",
       "+test=bist_fault",
-      "+test=regs"
+      "+test=regs",
+      "+test=bist_traffic",
+      "+test=full_beat"
     ]
   },
   "spec": "doc/plan.rst",

@@ -33,7 +33,7 @@ if [ $# -gt 0 ]; then
 else
   set -- "+test=workload" "+test=mixed" "+test=stalls +seed=3" "+test=biglevels" \
     "+test=eobfull" "+test=thirds" "+test=core_reset" "+test=reg_reset" "+test=tap" "+test=bist" \
-    "+test=bist_fault" "+test=regs"
+    "+test=bist_fault" "+test=regs" "+test=bist_traffic" "+test=full_beat"
 fi
 
 failed=0

@@ -2370,6 +2370,287 @@ module towanda_lmc_tb;
     check_counters();
   endtask
 
+  // BIST WITH TRAFFIC IN FLIGHT
+  // The quantizer stops at a chosen beat and BIST is requested. Every
+  // superblock that it finished before the link fell must reach the coder
+  // whole, ac_link_up must fall after the last beat and before the link comes
+  // back, and the next case must code from a clean start.
+  localparam int CUT_LIMIT = 9000;      // request to link up, BIST included
+
+  int cut_sb_base = 0;
+
+  // superblocks whose last beat lies below 'beats'
+  function automatic int superblocks_sent(int beats);
+    int count;
+    bit last_sb;
+    count = 0;
+    last_sb = 1'b0;
+    for (int i = 0; i < beats; i++) begin
+      if (stim_mem[i][128])
+        last_sb = header_last_sb(stim_mem[i][127:0]);
+      if (last_sb && (stim_mem[i + 1][128] || stim_mem[i + 1][129]))
+        count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int beats_of_superblocks(int count);
+    int found;
+    found = 0;
+    for (int i = 0; i < expect_count && found < count; i++)
+      if (expect_mem[i][256]) begin
+        found++;
+        if (found == count)
+          return i + 1;
+      end
+    return 0;
+  endfunction
+
+  // The quantizer sends beats 0 to stop - 1 of the case and then waits.
+  task automatic cut_traffic(string name, int stop);
+    load_case(name);
+    cut_sb_base = sb_taken;
+    if (stop < stim_count)
+      stim_count = stop;
+    start_traffic();
+  endtask
+
+  task automatic wait_sent(int beats);
+    longint start;
+    start = cycle;
+    while (q_index < beats) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("%s: only %0d of %0d beats sent", case_name, q_index, beats));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Requests BIST, clears the request again after clear_at cycles if
+  // clear_at is not 0, and lets the coder take beats from ready_at cycles
+  // after the request. Returns once the link is up again, after a core reset
+  // if the case failed.
+  task automatic cut_request(string label, int clear_at, int ready_at);
+    longint requested;
+    longint low_at;
+    int errors_before;
+    int sent;
+    int finished;
+    int finished_beats;
+    int low_beats;
+    int low_cycles;
+    logic [31:0] data;
+
+    errors_before = error_count;
+    sent = q_index;
+    finished = superblocks_sent(sent);
+    finished_beats = beats_of_superblocks(finished);
+    low_beats = -1;
+    low_cycles = 0;
+    set_bist_request(1'b1);
+    requested = cycle;
+    fork
+      while (q_link_up !== 1'b1 && cycle - requested < CUT_LIMIT) begin
+        @(posedge clk);
+        if (ac_link_up === 1'b0) begin
+          if (low_beats < 0) begin
+            low_beats = expect_index;
+            low_at = cycle - requested;
+          end
+          low_cycles++;
+        end
+        if (cycle - requested == ready_at)
+          ready_pct = 100;
+      end
+      if (clear_at > 0) begin
+        repeat (clear_at)
+          @(posedge clk);
+        set_bist_request(1'b0);
+      end
+    join
+    ready_pct = 100;
+
+    $display("%s: %0d beats sent, %0d of %0d superblocks out, %0d beats out, ac_link_up low %0d cycles from %0d cycles after the request",
+             label, sent, sb_taken - cut_sb_base, finished, expect_index, low_cycles, low_at);
+    if (q_link_up !== 1'b1) begin
+      reg_read(REG_STATUS, data);
+      fail($sformatf("%s: link still down %0d cycles after the BIST request, STATUS %h", label,
+                     CUT_LIMIT, data));
+    end else begin
+      if (sb_taken - cut_sb_base != finished)
+        fail($sformatf("%s: %0d superblocks reached the coder whole, the quantizer finished %0d",
+                       label, sb_taken - cut_sb_base, finished));
+      if (low_beats < 0)
+        fail($sformatf("%s: ac_link_up did not fall before the link came back", label));
+      else if (low_beats < finished_beats)
+        fail($sformatf("%s: ac_link_up fell after %0d beats, the finished superblocks have %0d",
+                       label, low_beats, finished_beats));
+      else if (expect_index != low_beats)
+        fail($sformatf("%s: %0d beats taken after ac_link_up fell", label, expect_index - low_beats));
+      if (clear_at == 0 && low_cycles < 2600)
+        fail($sformatf("%s: ac_link_up low for %0d cycles, too short for a BIST run", label,
+                       low_cycles));
+      if (clear_at > 0 && low_cycles >= 2600)
+        fail($sformatf("%s: BIST ran after its request was cleared", label));
+    end
+    if (clear_at == 0 || q_link_up !== 1'b1)
+      set_bist_request(1'b0);
+
+    // a clean core for the next case after a failure
+    if (error_count > errors_before) begin
+      core_reset_assert();
+      repeat (10)
+        @(posedge clk);
+      core_reset_release();
+      wait_link_up(400);
+    end
+  endtask
+
+  task automatic test_bist_traffic();
+    int first_area_end;
+    int second_block;
+    int stop;
+    logic [9:0] status;
+
+    ready_pct = 100;
+    q_rate_pct = 100;
+
+    // A1, A2: inside and after the first block of the second area of a
+    // two-area superblock
+    load_case("reset_b");
+    second_block = area_start[1] + 1;
+    while (!stim_mem[second_block][128])
+      second_block++;
+    cut_traffic("reset_b", area_start[1] + 3);
+    wait_sent(area_start[1] + 3);
+    repeat (2000)
+      @(posedge clk);
+    cut_request("inside a block", 0, 0);
+
+    cut_traffic("reset_b", second_block);
+    wait_sent(second_block);
+    repeat (2000)
+      @(posedge clk);
+    cut_request("after a block", 0, 0);
+
+    // A3: after the first area of a three-area superblock, with the
+    // superblock before it finished
+    load_case("mixed");
+    cut_traffic("mixed", area_start[3]);
+    wait_sent(area_start[3]);
+    repeat (2000)
+      @(posedge clk);
+    cut_request("after an area", 0, 0);
+
+    // A4: DRAIN set in the first area, so beats of the second wait in the FIFO
+    load_case("reset_b");
+    first_area_end = area_start[1];
+    cut_traffic("reset_b", stim_count);
+    wait_sent(first_area_end / 3);
+    reg_write(REG_CTRL, 32'h0000_0001);
+    if (q_index >= first_area_end)
+      fail("DRAIN set after the first area of reset_b had been sent");
+    while (cycle - last_credit_cycle < 2000)
+      @(posedge clk);
+    cut_request("DRAIN at an area end", 0, 0);
+    reg_write(REG_CTRL, 32'h0000_0000);
+
+    // A5: at once, with the level plane and the FIFO full
+    load_case("workload");
+    stop = area_start[5] + 100;
+    cut_traffic("workload", stop);
+    wait_sent(stop);
+    cut_request("at once with the core full", 0, 0);
+
+    // B1, B2: the coder stalls while a three-area superblock is sent whole,
+    // its last area waiting in the input FIFO
+    for (int clear = 1; clear >= 0; clear--) begin
+      load_case("mixed");
+      stop = area_start[10];
+      cut_traffic("mixed", stop);
+      while (sb_taken - cut_sb_base < 3)
+        @(posedge clk);
+      ready_pct = 0;
+      wait_sent(stop);
+      repeat (2000)
+        @(posedge clk);
+      if (clear)
+        cut_request("cleared with the coder stalled", 1200, 2500);
+      else
+        cut_request("kept with the coder stalled", 0, 2500);
+    end
+
+    // a whole case after the last cut, with its counts
+    ready_pct = 90;
+    link_must_stay_up = 1'b1;
+    run_case("thirds", 20000);
+    link_must_stay_up = 1'b0;
+    ir_scan(IR_BIST_STATUS);
+    read_bist_status(status);
+    if (status !== 10'd1)
+      fail($sformatf("BIST_STATUS %b after the runs", status));
+    begin
+      logic [31:0] data;
+      reg_read(REG_SB_COUNT, data);
+      check_sb_count(data, sb_taken, sb_taken);
+    end
+  endtask
+
+  // FULL BEATS AT AREA ENDS
+  // The quantizer pauses ahead of every area. By the end of each pause, every
+  // beat whose entries all belong to the areas already sent must have reached
+  // the coder, including a full beat that ends an area inside a superblock.
+  task automatic test_full_beat();
+    int area_beat [0:COUNTS_MAX-1];     // beat holding the first block header entry from each area on
+    int header_beats [$];
+    int block;
+    int area;
+    int held;
+
+    load_case("small");
+
+    // block header entries in order, one for every block but a skip header
+    for (int i = 0; i < expect_count; i++)
+      for (int e = 0; e < 16; e++)
+        if (expect_mem[i][16*e + 15 -: 4] == 4'h1)
+          header_beats.push_back(i);
+    block = 0;
+    area = 0;
+    for (int i = 0; i < stim_count; i++) begin
+      if (area < area_count && i == area_start[area]) begin
+        area_beat[area] = (block < header_beats.size()) ? header_beats[block] : expect_count;
+        area++;
+      end
+      if (stim_mem[i][128] && !header_skip(stim_mem[i][127:0]))
+        block++;
+    end
+    if (block != header_beats.size())
+      fail($sformatf("small: %0d coded blocks against %0d header entries", block, header_beats.size()));
+
+    ready_pct = 100;
+    q_rate_pct = 100;
+    area_gap = 1000;
+    link_must_stay_up = 1'b1;
+    start_traffic();
+    held = 0;
+    for (int k = 1; k < area_count; k++) begin
+      while (q_index < area_start[k])
+        @(posedge clk);
+      while (cycle - q_last_send < area_gap - 20)
+        @(posedge clk);
+      if (expect_index < area_beat[k]) begin
+        held++;
+        fail($sformatf("small: %0d beats out in the pause ahead of area %0d, %0d hold only earlier areas",
+                       expect_index, k, area_beat[k]));
+      end
+    end
+    wait_stream_done(20000);
+    area_gap = 0;
+    $display("small: %0d area pauses, %0d with beats held", area_count - 1, held);
+    check_counters();
+  endtask
+
   // TEST SELECTION
   initial begin : main
     int watchdog_us;
@@ -2407,6 +2688,8 @@ module towanda_lmc_tb;
       "bist":       test_bist();
       "bist_fault": test_bist_fault();
       "regs":       test_regs();
+      "bist_traffic": test_bist_traffic();
+      "full_beat":  test_full_beat();
       default:      fail({"unknown test ", test_name});
     endcase
     repeat (20)
