@@ -158,9 +158,11 @@ module lmc_ingest (
       link_wait <= link_wait + 4'd1;
   end
 
-  // A beat is taken only if the link was up when it was sent and still is,
-  // so a beat sent just before a fall never lands behind the flush.
-  wire accept = pin_valid & pin_link_up & q_link_up & link_enable;
+  // A beat is taken if the link was up when it was sent, so the beats of
+  // credits returned before a fall are still coded. Once q_link_up has been
+  // low for a cycle, no further beat can arrive.
+  wire accept       = pin_valid & pin_link_up;
+  wire input_closed = ~q_link_up & ~pin_link_up;
 
   // INPUT FIFO
   reg [3:0]   fifo_wr_ptr;
@@ -170,7 +172,7 @@ module lmc_ingest (
   wire fifo_full  = fifo_count[4];
   wire fifo_push  = accept & ~fifo_full;
   wire head_done;
-  wire fifo_pop   = link_enable & ~fifo_empty & (~head_valid | head_done);
+  wire fifo_pop   = ~fifo_empty & (~head_valid | head_done);
 
   wire [128:0] fifo_row [0:15];
 
@@ -197,7 +199,7 @@ module lmc_ingest (
   endgenerate
 
   always @(posedge clk) begin
-    if (rst || !link_enable) begin
+    if (rst) begin
       fifo_wr_ptr <= 4'd0;
       fifo_rd_ptr <= 4'd0;
       fifo_count  <= 5'd0;
@@ -220,8 +222,11 @@ module lmc_ingest (
   // DRAIN
   // With DRAIN set the ingest waits at the area boundary, holding the next
   // header at the head. Opening an area only with DRAIN clear means that an
-  // open area is never left waiting for credits that DRAIN withholds.
+  // open area is never left waiting for credits that DRAIN withholds. While
+  // the link is held down for BIST, DRAIN is ignored so that the beats
+  // waiting in the FIFO are coded and the core can empty.
   reg  drain_q;
+  wire drain_hold = drain_q & link_enable;
   wire drain_stop = drain_q & ~area_open;
 
   always @(posedge clk) begin
@@ -260,7 +265,7 @@ module lmc_ingest (
   wire [128:0] fifo_out = fifo_row[fifo_rd_ptr];
 
   always @(posedge clk) begin
-    if (rst || !link_enable)
+    if (rst)
       head_valid <= 1'b0;
     else if (fifo_pop)
       head_valid <= 1'b1;
@@ -309,12 +314,12 @@ module lmc_ingest (
   wire orphan     = head_level & ~block_open;
   wire level_take = head_level & block_open;
   wire overflow   = head_hdr & ~block_open & area_open & ({2'd0, head_words} > word_room);
-  wire hdr_take   = head_hdr & ~block_open & ~overflow & (area_open | (third_avail & ~drain_q));
-  assign head_done = link_enable & (orphan | level_take | hdr_take);
+  wire hdr_take   = head_hdr & ~block_open & ~overflow & (area_open | (third_avail & ~drain_hold));
+  assign head_done = orphan | level_take | hdr_take;
 
   // An overflow needs an open area, so this equals hdr_take | overflow
   // without the word_room compare.
-  wire hdr_load   = head_hdr & ~block_open & (area_open | (third_avail & ~drain_q));
+  wire hdr_load   = head_hdr & ~block_open & (area_open | (third_avail & ~drain_hold));
 
   wire       last_beat   = level_take & (beats_left == 9'd1);
   wire [3:0] hdr_index   = area_open ? block_index : 4'd0;
@@ -323,16 +328,21 @@ module lmc_ingest (
   wire       hdr_last    = head_last | hdr_forced;
   wire       hdr_empty   = head_beats == 9'd0;
 
-  wire close_now = link_enable & ((last_beat & area_closing)
-                                | (early_hdr & area_closing)
-                                | overflow
-                                | (hdr_take & hdr_last & hdr_empty));
+  wire close_now = (last_beat & area_closing)
+                 | (early_hdr & area_closing)
+                 | overflow
+                 | (hdr_take & hdr_last & hdr_empty);
 
-  wire protocol_bad = link_enable & (early_hdr | orphan | overflow | (hdr_take & hdr_forced));
+  // LINK CUT
+  // An area still open when the input has closed and the FIFO has run dry
+  // belongs to a superblock that the quantizer cut. Its third is freed.
+  wire link_cut = input_closed & fifo_empty & ~head_valid & area_open;
+
+  wire protocol_bad = early_hdr | orphan | overflow | (hdr_take & hdr_forced);
   wire field_bad_in = fifo_push & pin_header & field_bad;
 
   always @(posedge clk) begin
-    if (rst || !link_enable) begin
+    if (rst || link_cut) begin
       area_open    <= 1'b0;
       area_closing <= 1'b0;
       block_open   <= 1'b0;
@@ -372,14 +382,14 @@ module lmc_ingest (
 
   lmc_clock_gate u_block_gate (
     .clk         (clk),
-    .enable      (hdr_take | ~link_enable),
+    .enable      (hdr_take),
     .rst         (rst),
     .test_enable (scan_mode),
     .gated_clk   (block_clk)
   );
 
   always @(posedge block_clk) begin
-    if (rst || !link_enable) begin
+    if (rst) begin
       block_index <= 4'd0;
       word_next   <= 10'd0;
       word_room   <= 10'd512;
@@ -412,12 +422,12 @@ module lmc_ingest (
       ing_close    <= 1'b0;
       ing_abort    <= 1'b0;
     end else begin
-      ing_wr_en    <= link_enable & level_take & (words_left != 8'd0);
-      ing_hdr_we   <= link_enable & hdr_take;
-      ing_hdr_last <= link_enable & overflow;
-      ing_open     <= link_enable & hdr_take & ~area_open;
+      ing_wr_en    <= level_take & (words_left != 8'd0);
+      ing_hdr_we   <= hdr_take;
+      ing_hdr_last <= overflow;
+      ing_open     <= hdr_take & ~area_open;
       ing_close    <= close_now;
-      ing_abort    <= ~link_enable & area_open;
+      ing_abort    <= link_cut;
     end
   end
 

@@ -16,7 +16,8 @@ module lmc_mbist (
   output reg        bist_done,
   output reg [8:0]  bist_flags,
   output reg        link_enable,
-  output reg        coder_link_up
+  output reg        coder_link_up,
+  output reg        sb_cut
 );
 
   localparam [2:0] ELEMENT_DRAIN = 3'd6;
@@ -39,13 +40,19 @@ module lmc_mbist (
   wire request_rise = request_sync & ~request_seen;
 
   // START CONDITION
-  // The empty flags are trusted only after the link has been held down for
-  // eight cycles, because the ingest sees link_enable and reports empty a few
+  // A request holds the link down until the core has coded what it took
+  // before the fall and is empty. Then BIST starts, or, if the request was
+  // cleared meanwhile, the link comes back. The empty flags are trusted only
+  // after the link has been held down for eight cycles, because the ingest
+  // takes the last beats sent before the fall and reports empty a few
   // registers later.
   reg       core_idle;
+  reg       link_held;
   reg [2:0] settle_count;
   wire      settled = settle_count == 3'd7;
-  wire      start   = bist_pending & settled & core_idle & ~bist_running;
+  wire      drained = link_held & settled & core_idle & ~bist_running;
+  wire      start   = bist_pending & drained;
+  wire      drop    = ~bist_pending & drained;
 
   always @(posedge clk) begin
     if (rst)
@@ -62,21 +69,39 @@ module lmc_mbist (
   end
 
   always @(posedge clk) begin
-    if (rst || !bist_pending)
+    if (rst)
+      link_held <= 1'b0;
+    else
+      link_held <= request_rise | (link_held & ~drained);
+  end
+
+  always @(posedge clk) begin
+    if (rst || !link_held)
       settle_count <= 3'd0;
     else if (!settled)
       settle_count <= settle_count + 3'd1;
   end
 
   // LINK CONTROL
+  // The quantizer starts a new tile after every rise of q_link_up, so a
+  // dropped request still takes ac_link_up low for one cycle, after the last
+  // beat has left and before the link comes back.
   always @(posedge clk) begin
     if (rst) begin
       link_enable   <= 1'b0;
       coder_link_up <= 1'b0;
     end else begin
-      link_enable   <= ~bist_pending & ~bist_running;
-      coder_link_up <= ~bist_running;
+      link_enable   <= ~link_held & ~bist_running;
+      coder_link_up <= ~bist_running & ~drop;
     end
+  end
+
+  // SUPERBLOCK CUT
+  always @(posedge clk) begin
+    if (rst)
+      sb_cut <= 1'b0;
+    else
+      sb_cut <= link_held & settled & ingest_empty & plane_empty & rev_idle & fwd_idle;
   end
 
   // SEQUENCER CLOCK

@@ -47,6 +47,7 @@ module lmc_packer #(
   output reg [15:0]  beat_count,
   input              beat_room,
   input              buffer_idle,
+  input              sb_cut,
 
   output reg         blk_done,
   output reg         lat_valid,
@@ -524,8 +525,13 @@ module lmc_packer #(
   wire [255:0] group_fresh   = group_data & slot_mask(5'd0, {1'b0, group_count});
   wire         row_out       = (group_sum > 6'd16) || ((group_sum == 6'd16) && !group_last_sb);
 
+  // A superblock cut by the link leaves part of a row here and no last
+  // block. Once everything ahead of the packer is empty, the row and the
+  // count are dropped.
+  wire         cut_take      = sb_cut && (merge_state == M_HEAD) && !record_any && !group_valid;
+
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst || cut_take) begin
       fill       <= 5'd0;
       row        <= 256'd0;
       sb_entries <= 16'd0;

@@ -173,6 +173,7 @@ module towanda_lmc #(
   wire         buffer_idle;
   wire [3:0]   cycle_tag;
   wire         packer_empty;
+  wire         sb_cut;
 
   // MONITORS
   wire         sb_done;
@@ -390,6 +391,7 @@ module towanda_lmc #(
     .beat_count       (beat_count),
     .beat_room        (beat_room),
     .buffer_idle      (buffer_idle),
+    .sb_cut           (sb_cut),
     .blk_done         (blk_done),
     .lat_valid        (lat_valid),
     .lat_cycles       (lat_cycles),
@@ -504,7 +506,8 @@ module towanda_lmc #(
     .bist_done     (bist_done),
     .bist_flags    (bist_flags),
     .link_enable   (link_enable),
-    .coder_link_up (ac_link_up)
+    .coder_link_up (ac_link_up),
+    .sb_cut        (sb_cut)
   );
 
 endmodule
