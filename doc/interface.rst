@@ -236,9 +236,16 @@ entries, and ``ac_last`` is high on that beat. Pad entries appear nowhere
 else. A superblock that gives no entry at all, because every block in it is
 skipped, is sent as one beat of sixteen pads with ``ac_last`` high.
 
-``ac_link_up`` is low while the core is in reset and while BIST owns the
-macros. When it falls, the coder discards the superblock and the tile that
+``ac_link_up`` is low while the core is in reset, while BIST owns the
+macros, and for one cycle when a BIST request is dropped (see "Test access
+port"). When it falls, the coder discards the superblock and the tile that
 it has not finished.
+
+Outside a core reset, ``ac_link_up`` falls only after every beat before it
+has been taken. Every superblock whose last beat reached the block while
+``q_link_up`` was high has then been sent whole, ending with ``ac_last``.
+A superblock that the quantizer cut ends after some whole beat of its
+entries, without ``ac_last``.
 
 Symbol entries
 --------------
@@ -428,14 +435,29 @@ words, third 1, third 2), 6 for the line buffer and 7 and 8 for the output
 buffer.
 
 The BIST request is a level. The core starts BIST on its rising edge, seen
-through a synchronizer. While the request is pending, ``q_link_up`` is low,
-and the core takes the start only when the ingest, all three thirds, both
-passes and the output buffer are empty. A request that is cleared before
-the start is taken is dropped. BIST runs March C- (w0, up r0 w1, up r1 w0,
-down r0 w1, down r1 w0, r0) on all nine macros in parallel, in about 2,600
-cycles. Done and the fail flags hold until the next start, and a core reset
-clears them. A BIST run leaves the level plane, line buffer and output
-buffer contents undefined, so the next tile starts with the top-row flag.
+through a synchronizer. The edge takes ``q_link_up`` low, and it stays low
+until the core has emptied. Beats that arrived while the link was up are
+coded as usual, except that ``DRAIN`` is ignored, so that nothing the
+quantizer finished is lost. An area that is still open once the input
+FIFO has run dry belongs to a superblock that the quantizer cut. That
+area is dropped, with any block partly sent, and so are the cut
+superblock's entries that fill no whole beat.
+
+The core takes the start when the ingest, all three thirds, both passes
+and the output buffer are empty, at least 8 cycles after the edge. The
+coder must keep ``ac_ready`` high until then, and the wait is bounded by
+the time needed to code three areas and the 16 beats of the input FIFO.
+BIST runs March C- (w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, r0)
+on all nine macros in parallel, in about 2,600 cycles. Done and the fail
+flags hold until the next start, and a core reset clears them. A BIST run
+leaves the level plane, line buffer and output buffer contents undefined,
+so the next tile starts with the top-row flag.
+
+A request that is cleared before the start is taken is dropped, but the
+core still empties as above. It then holds ``ac_link_up`` low for one
+cycle and raises ``q_link_up`` 16 cycles later, as after a BIST run. The
+coder thus learns that the tile was cut before the quantizer starts its
+next one.
 
 Resets
 ------

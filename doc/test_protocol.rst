@@ -427,15 +427,20 @@ To start BIST:
 
 1. Load BIST_START (0010) and scan a 1 into its data register. Update-DR
    raises the BIST request.
-2. The core sees the rising edge through a synchronizer, drops
-   ``q_link_up`` and waits 8 cycles and until the ingest, the level plane,
-   both passes and the output buffer are empty. The coder must keep
-   ``ac_ready`` high until the output buffer has drained.
+2. The core sees the rising edge through a synchronizer and drops
+   ``q_link_up``. It codes the beats that arrived while the link was up,
+   with ``DRAIN`` ignored, and drops what is left of a superblock that the
+   quantizer cut. It waits at least 8 cycles and until the ingest, the
+   level plane, both passes and the output buffer are empty. The coder
+   must keep ``ac_ready`` high until then, and every superblock that the
+   quantizer finished reaches it whole, with ``ac_last``.
 3. The sequencer runs for 2,624 ``clk`` cycles, which are ten operations
    on each of 256 addresses and 64 idle cycles that let the last compares
    reach the flags. ``ac_link_up`` is low meanwhile.
 
-A request that is cleared before the start is taken is dropped. Another run
+A request that is cleared before the start is taken is dropped. The core
+still empties as in step 2, then holds ``ac_link_up`` low for one cycle
+and raises ``q_link_up`` 16 cycles later without running BIST. Another run
 needs the request scanned to 0 and then to 1. A TAP reset clears the
 request but lets a run in progress finish, and a core reset stops BIST and
 clears done and the flags. The macros' contents are undefined after a run.
