@@ -74,12 +74,12 @@
       "+test=mixed,rect_context",
       "+test=stalls +seed=3",
       "+test=biglevels",
-      "+test=eobfull",
+      "+test=eobfull,full_beat",
       "+test=thirds,short_areas",
       "+test=core_reset",
       "+test=reg_reset,reg_port_reset",
       "+test=tap",
-      "+test=bist",
+      "+test=bist,bist_traffic",
       "+test=bist_fault",
       "+test=regs,header_bsize"
     ]
