@@ -303,9 +303,13 @@ Resets
      - ``tap_tck``
      - the TAP, the BIST request and scan mode
 
-``rst_n`` and ``s_axi_aresetn`` assert asynchronously and are released
-through a pair of ``DFFASRHQNx1`` flops and two plain flops in their own
-domain, so their clocks must run for the release to take effect.
+``rst_n`` and ``s_axi_aresetn`` are caught at once by a pair of
+``DFFASRHQNx1`` flops, but the logic takes both edges from two plain flops
+after the pair, two to three clock edges after the port, so their clocks
+must run for the assertion as for the release. Only the handshake outputs
+of each port (``q_credit``, ``q_link_up``, ``ac_valid``, ``ac_link_up`` and
+the five AXI readies and valids) follow the pair, and fall at the
+assertion.
 ``tap_trst_n`` clears the TAP's flops directly and acts with TCK stopped.
 
 We expect this order at power-up:

@@ -145,8 +145,9 @@ The quantizer sends a beat when ``q_valid`` is high. It may send only while
 it holds a credit, and each beat uses one. The block returns one credit in
 each cycle in which ``q_credit`` is high.
 
-``q_link_up`` is low while the core is in reset, while a BIST request is
-pending or BIST runs, and for 16 cycles after either ends. While it is low
+``q_link_up`` is low while the core is in reset, from a BIST request until
+the run ends or the request is dropped (see "Test access port"), and for
+16 cycles after either ends. While it is low
 the quantizer clears its credit count, drops any block it has partly sent,
 and sends nothing. The block discards any beat that arrives while the link
 is down and sets ``ERRORS.LINK``. After ``q_link_up`` rises, the block
@@ -359,7 +360,8 @@ While ``s_axi_aresetn`` is low, ``s_axi_awready``, ``s_axi_wready``,
 ingest opens no new area and returns no credit once the open area's last
 beat has left the input FIFO, though it still takes the beats of credits
 already returned. The
-beats wait in the input FIFO until ``DRAIN`` is cleared. A superblock is finished when the beat with
+beats wait in the input FIFO until ``DRAIN`` is cleared or a BIST request
+takes the link down. A superblock is finished when the beat with
 ``ac_last`` is taken by the coder, and ``SB_COUNT`` changes within two
 cycles after that.
 
@@ -472,13 +474,15 @@ Resets
    * - reset
      - effect alone
    * - ``rst_n``
-     - ``q_link_up``, ``ac_valid`` and ``ac_link_up`` fall within 4 cycles of the assertion (with ``clk`` running). All accepted levels, contexts and entries are dropped, the counters clear and BIST stops. The registers keep their values, and an access during the core reset completes normally.
+     - ``q_credit``, ``q_link_up``, ``ac_valid`` and ``ac_link_up`` fall at the assertion. All accepted levels, contexts and entries are dropped, the counters clear and BIST stops. The registers keep their values, and an access during the core reset completes normally.
    * - ``s_axi_aresetn``
      - ``CTRL`` and ``SCRATCH`` return to 0, and transfers in progress end. The core goes on coding.
    * - ``tap_trst_n``
      - IDCODE is selected and the BIST request and scan mode clear. A BIST run in progress completes, and the core and registers go on.
 
-Each reset is released through its own synchronizer, and the first access
+A reset low for any time, with its clock running, has the full effect
+given in the table. Each reset is released through its own synchronizer,
+and the first access
 may come in the first cycle after the release has taken effect: the first
 cycle in which ``q_link_up`` is high for the quantizer, the first cycle in
 which ``s_axi_awready`` or ``s_axi_arready`` is high for the registers, and

@@ -331,7 +331,13 @@ Each reset asserts through a pair of ``DFFASRHQNx1`` flops, cleared
 directly by the reset port and outside the scan chains, and then two plain
 flops in the same domain. Only the output of the plain flops drives the
 synchronous resets of the domain, so both reset edges are timed against
-its clock and no flop sees the reset at an unrelated clock phase. ASAP7's
+its clock. The pair also gives a guard, high from the assertion until the
+plain flops release, which holds each port's handshake outputs low and, in
+the register domain, masks the three AXI valids, so that no transfer is
+taken or answered before the synchronous reset has acted. The guard's
+rising edge is untimed, so a register flop may sample the masked valid at
+any phase of the assertion, and the synchronous reset clears it two to
+three edges later. ASAP7's
 scan flops have no reset pin, so every other flop takes the reset as a
 synchronous input. ``lmc_clock_gate`` ORs its domain's reset into the
 enable, so a gated register still sees its reset. The TAP's flops are

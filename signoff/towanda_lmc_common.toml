@@ -53,7 +53,7 @@ reason = "scan mode is set through the TAP before the tester starts the scan clo
 scheme = "reset"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["func", "mbist"]
-reason = "each reset asserts asynchronously and is released through its own two-flop synchronizer"
+reason = "each reset is caught by a pair of asynchronously cleared flops and reaches the logic through two plain flops of its domain, two to three edges after the port; the pair also holds the port handshakes low from the assertion"
 
 [[crossing]]
 scheme = "other"
