@@ -145,6 +145,24 @@ set_max_delay -ignore_clock_latency -from $reset_ports $core_period
 # An asynchronous reset has no hold relation to any clock.
 set_false_path -hold -from $reset_ports
 
+# The reset guards take each port's handshake outputs low at the assertion
+# itself. The port's output budget is the outside's, so such a path is given
+# one core period inside the block on top of it.
+if {$test_mode} {
+  set quantizer_budget 4000
+  set coder_budget 4000
+} else {
+  set quantizer_budget 450
+  set coder_budget 400
+}
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {q_credit q_link_up}] \
+  [expr {$core_period + $quantizer_budget}]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {ac_valid ac_link_up}] \
+  [expr {$core_period + $coder_budget}]
+set_max_delay -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}] \
+  [expr {$core_period + $register_budget}]
+
 # TEST CLOCK CROSSINGS
 # The BIST request enters the core through a two-flop synchronizer. The
 # crossing is bounded by one core period.
