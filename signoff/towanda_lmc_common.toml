@@ -50,6 +50,13 @@ from = ["u_tap.scan_mode*"]
 reason = "scan mode is set through the TAP before the tester starts the scan clocks and does not change while they run"
 
 [[crossing]]
+scheme = "other"
+from = ["s_axi_aresetn"]
+to = ["u_regs.*"]
+modes = ["func", "mbist"]
+reason = "the register reset's guard follows the asynchronously cleared pair and masks the three AXI valids from the assertion until the synchronized reset has acted, so that no transfer is taken in between; each register that the masked valids reach is cleared by the synchronized reset two to three edges after the assertion, or loads only behind a flag that it clears"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["func", "mbist"]
