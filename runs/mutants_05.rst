@@ -109,3 +109,52 @@ an output. The command's prover still stops on the first memory cell, so it
 counts none of them as equivalent, and the mutant item stays at 24 of 30.
 Only survivors 16, 27 and 28 have proofs in ``make mutant-proofs``. The
 arguments above for 13, 20 and 108 are not proved.
+
+Draw after the packer and BIST repairs
+======================================
+
+The draw changed with the repairs and the bench caught 23 of 30. Seven of
+the survivors are the equivalent ones argued above or their neighbours in
+the same cells. Two were new.
+
+Survivor 25, ``group_count[4]`` at the held row
+-----------------------------------------------
+
+The cell is the ``group_count != 0`` test in the fill loop, taken only while
+``fill`` is 16. That happens when a group of the superblock's last block
+ends a row exactly, because the row is then held until the flush. With the
+bit stuck at 0, a group of exactly 16 entries that arrives on the held row
+is taken as empty. The held row is not pushed and the 16 entries are lost.
+
+The branch is reachable. A group of 16 is a whole forward row, so the
+reverse entries of the last block (header, eob, base and range entries)
+must bring the superblock to a multiple of 16, and the block must have 16
+or more forward entries. No case holds such a block. We added the
+``held_row`` run: one TX_4X4 block alone in its superblock, eob 16, levels
+of 15 and more at most places, so 32 reverse entries and 24 forward ones.
+The model gives four beats and 56 entries. It shares the ``eobfull`` run.
+
+Survivor 91, entry 3 gate of the staging FIFO
+---------------------------------------------
+
+With ``stage_push`` stuck at 1, entry 3 loads ``stage_input`` in every cycle
+in which ``stage_tail`` is 3. While fewer than eight groups wait, entry 3
+is then free and the extra loads change nothing. With all eight waiting and
+the head at entry 3, ``stage_tail`` is also 3 and the head entry is
+overwritten by whatever the reverse pass drives, so the mutant can change
+the stream. That needs a full staging FIFO, which only the six-lane case
+(two groups from one word) can reach, with exactly 3 groups taken modulo 8
+before it fills. No test was added for it. The survivor stays open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - finding
+     - run with the mutant
+   * - 25, ``group_count[4]`` stuck at 0
+     - changes the stream
+     - ``held_row`` fails
+   * - 91, ``stage_push`` stuck at 1 at entry 3
+     - changes the stream with a full staging FIFO
+     - no run catches it

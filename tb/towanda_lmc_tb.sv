@@ -3059,6 +3059,49 @@ module towanda_lmc_tb;
     check_counters();
   endtask
 
+  // FULL ROW HELD INSIDE THE LAST BLOCK
+  // A TX_4X4 block alone in its superblock with 32 reverse entries and 24
+  // forward ones. Its reverse groups end a row exactly, so that row is held
+  // at 16 until the superblock end is known, and the first forward group
+  // then brings a whole row of 16 entries.
+  localparam logic [127:0] HELD_HEADER = 128'h380_0000_2000;
+  localparam logic [127:0] HELD_LEVELS [0:1] = '{
+    128'hffd8000fffff0010ffe200030011ffec,
+    128'hffdf00160001fff10013ffe700020012
+  };
+  localparam logic [255:0] HELD_BEATS [0:3] = '{
+    256'h42b042605a6046305a60467057e045f045d05a6045f057603e002c0322801000,
+    256'h5360403056e04170568041705a6042b056e042b042905a6042305a6042b05a60,
+    256'h800b720280047000801a70018001720180027000801072028003700080066200,
+    256'h0000000000000000000000000000000080137001800872008001700180057000
+  };
+
+  task automatic test_held_row();
+    stim_mem[0] = {2'b01, HELD_HEADER};
+    stim_mem[1] = {2'b00, HELD_LEVELS[0]};
+    stim_mem[2] = {2'b00, HELD_LEVELS[1]};
+    stim_count = 3;
+    for (int i = 0; i < 4; i++)
+      expect_mem[i] = {3'b000, i == 3, HELD_BEATS[i]};
+    expect_count = 4;
+    area_start[0] = 0;
+    area_count = 1;
+    case_name = "held row";
+    case_blocks = 1;
+    case_superblocks = 1;
+    case_header_error = 0;
+
+    ready_pct = 100;
+    q_rate_pct = 100;
+    link_must_stay_up = 1'b1;
+    start_traffic();
+    wait_stream_done(2000);
+    if (sb_taken != 1 || sb_entries[0] != 56)
+      fail($sformatf("held row: %0d superblocks out, %0d entries in the first, expected 1 and 56",
+                     sb_taken, sb_entries[0]));
+    check_counters();
+  endtask
+
   // TEST SELECTION
   // A run may name several tests, separated by commas. Each one after the
   // first starts from a new power-up with the bench's settings at their
@@ -3096,6 +3139,7 @@ module towanda_lmc_tb;
       "header_bsize":   test_header_bsize();
       "bist_traffic":   test_bist_traffic();
       "full_beat":      test_full_beat();
+      "held_row":       test_held_row();
       default:          fail({"unknown test ", name});
     endcase
   endtask
