@@ -236,7 +236,11 @@ Entries go out in bitstream order, sixteen to a beat with no gaps. A
 superblock's entries end on a whole beat: the rest of its last beat is pad
 entries, and ``ac_last`` is high on that beat. Pad entries appear nowhere
 else. A superblock that gives no entry at all, because every block in it is
-skipped, is sent as one beat of sixteen pads with ``ac_last`` high.
+skipped, is sent as one beat of sixteen pads with ``ac_last`` high. A beat
+that is filled exactly at the end of an area inside a superblock leaves
+only when the superblock's next entry or its end reaches the packer, since
+it carries ``ac_last`` if every later block is skipped. This holds while
+``DRAIN`` holds at that boundary too.
 
 ``ac_link_up`` is low while the core is in reset, while BIST owns the
 macros, and for one cycle when a BIST request is dropped (see "Test access
@@ -447,7 +451,8 @@ coded as usual, except that ``DRAIN`` is ignored, so that nothing the
 quantizer finished is lost. An area that is still open once the input
 FIFO has run dry belongs to a superblock that the quantizer cut. That
 area is dropped, with any block partly sent, and so are the cut
-superblock's entries that fill no whole beat.
+superblock's entries still in the packer: those that fill no whole beat,
+or a beat that they fill exactly, which waits for the superblock's end.
 
 The core takes the start when the ingest, all three thirds, both passes
 and the output buffer are empty, at least 8 cycles after the edge. The

@@ -337,7 +337,6 @@ module lmc_packer #(
   reg  [4:0]   group_count;
   reg  [255:0] group_data;
   reg          group_flush;
-  reg          group_last_sb;        // the group's block ends the superblock
   wire         group_take = group_valid && beat_room;
   wire         group_free = !group_valid || group_take;
 
@@ -459,14 +458,12 @@ module lmc_packer #(
 
   always @(posedge clk) begin
     if (rst) begin
-      group_valid   <= 1'b0;
-      group_flush   <= 1'b0;
-      group_last_sb <= 1'b0;
+      group_valid <= 1'b0;
+      group_flush <= 1'b0;
     end else if (group_free) begin
-      group_valid   <= take_eob || take_rev || (take_plain && head_kind == KIND_EMPTY)
-                       || row_take || take_flush;
-      group_flush   <= take_flush;
-      group_last_sb <= head_last_sb;
+      group_valid <= take_eob || take_rev || (take_plain && head_kind == KIND_EMPTY)
+                     || row_take || take_flush;
+      group_flush <= take_flush;
     end
   end
 
@@ -510,9 +507,8 @@ module lmc_packer #(
   assign rev_start_ok = (popped == started) || head_ahead;
 
   // FILL LOOP
-  // fill counts entries in the open row. A row filled exactly by the
-  // superblock's last block is held at 16 until it is known whether the
-  // superblock ends with it, and any other full row goes out at once.
+  // fill counts entries in the open row, and 16 marks a full row held back
+  // until it is known whether the superblock ends with it
   reg  [4:0]   fill;
   reg  [255:0] row;
   reg  [15:0]  sb_entries;
@@ -523,11 +519,10 @@ module lmc_packer #(
   wire [255:0] row_merged    = row | (group_rotated & slot_mask(fill, group_sum));
   wire [255:0] row_rest      = group_rotated & slot_mask(5'd0, group_sum - 6'd16);
   wire [255:0] group_fresh   = group_data & slot_mask(5'd0, {1'b0, group_count});
-  wire         row_out       = (group_sum > 6'd16) || ((group_sum == 6'd16) && !group_last_sb);
 
-  // A superblock cut by the link leaves part of a row here and no last
-  // block. Once everything ahead of the packer is empty, the row and the
-  // count are dropped.
+  // A superblock cut by the link leaves part of a row, or a full row held
+  // back, here and no last block. Once everything ahead of the packer is
+  // empty, the row and the count are dropped.
   wire         cut_take      = sb_cut && (merge_state == M_HEAD) && !record_any && !group_valid;
 
   always @(posedge clk) begin
@@ -552,7 +547,7 @@ module lmc_packer #(
               row       <= group_fresh;
               fill      <= group_count;
             end
-          end else if (row_out) begin
+          end else if (group_sum > 6'd16) begin
             beat_push <= 1'b1;
             row       <= row_rest;
             fill      <= group_sum[4:0] - 5'd16;
