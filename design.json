@@ -74,7 +74,7 @@
       "+test=mixed,rect_context",
       "+test=stalls +seed=3",
       "+test=biglevels",
-      "+test=eobfull,full_beat,held_row",
+      "+test=eobfull,skip_tail,skip_tail_pause,held_row",
       "+test=thirds,short_areas",
       "+test=core_reset",
       "+test=reg_reset,reg_port_reset",

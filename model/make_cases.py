@@ -456,6 +456,43 @@ def case_short_areas():
     return superblocks
 
 
+# An area whose entries end exactly on a beat, followed by an area of skip
+# headers that ends the superblock: the beat that the first area fills is
+# then the superblock's last and carries ac_last. The seed is the first
+# from 11000 on whose levels make the first area's entry count a multiple
+# of 16.
+SKIP_TAIL_LAYOUT = [
+    (0, 0, 64, 32, "32X32", "32X16", "32X16"),
+    (0, 32, 64, 32, None, None, None),
+]
+SKIP_TAIL_EOBS = [169, 466, 194, 11]
+
+
+def skip_tail_superblocks(seed):
+    rng = random.Random(seed)
+    eobs = list(SKIP_TAIL_EOBS)
+
+    def fill(block):
+        block["tx_class"] = 0
+        block["eob"] = eobs.pop(0)
+        block["levels"] = draw_levels(rng, block["eob"], "workload")
+
+    blocks = build_superblock(SKIP_TAIL_LAYOUT, 0, True, fill)
+    blocks[3]["last_area"] = 1
+    blocks[-1]["last_area"] = 1
+    blocks[-1]["last_superblock"] = 1
+    return [blocks]
+
+
+def case_skip_tail():
+    for seed in range(11000, 12000):
+        superblocks = skip_tail_superblocks(seed)
+        result = model.run(stream_beats(superblocks))
+        if result.superblock_counts[0] % model.ENTRIES_PER_BEAT == 0:
+            return superblocks
+    raise SystemExit("skip_tail: no seed from 11000 to 11999 gives a whole number of beats")
+
+
 def case_reset(seed):
     rng = random.Random(seed)
     superblocks = []
@@ -477,6 +514,7 @@ CASES = {
     "thirds": case_thirds,
     "rect_context": case_rect_context,
     "short_areas": case_short_areas,
+    "skip_tail": case_skip_tail,
 }
 
 
@@ -495,10 +533,10 @@ def area_summary(result):
     for block in result.blocks:
         if block.area >= 1:
             positions += 0 if block.header["skip"] else block.header["eob"]
-            if first_offset is None:
+            if first_offset is None and not block.header["skip"]:
                 first_offset = block.offset
     if first_offset is None:
-        return 0, 0, 0
+        return positions, 0, len(result.beats) - 1
     return positions, first_offset // model.ENTRIES_PER_BEAT, len(result.beats) - 1
 
 

@@ -3005,57 +3005,23 @@ module towanda_lmc_tb;
     end
   endtask
 
-  // FULL BEATS AT AREA ENDS
-  // The quantizer pauses ahead of every area. By the end of each pause, every
-  // beat whose entries all belong to the areas already sent must have reached
-  // the coder, including a full beat that ends an area inside a superblock.
-  task automatic test_full_beat();
-    int area_beat [0:COUNTS_MAX-1];     // beat holding the first block header entry from each area on
-    int header_beats [$];
-    int block;
-    int area;
-    int held;
-
-    load_case("small");
-
-    // block header entries in order, one for every block but a skip header
-    for (int i = 0; i < expect_count; i++)
-      for (int e = 0; e < 16; e++)
-        if (expect_mem[i][16*e + 15 -: 4] == 4'h1)
-          header_beats.push_back(i);
-    block = 0;
-    area = 0;
-    for (int i = 0; i < stim_count; i++) begin
-      if (area < area_count && i == area_start[area]) begin
-        area_beat[area] = (block < header_beats.size()) ? header_beats[block] : expect_count;
-        area++;
-      end
-      if (stim_mem[i][128] && !header_skip(stim_mem[i][127:0]))
-        block++;
-    end
-    if (block != header_beats.size())
-      fail($sformatf("small: %0d coded blocks against %0d header entries", block, header_beats.size()));
-
+  // FULL BEAT AHEAD OF SKIPPED BLOCKS
+  // One top-row superblock of two BLOCK_64X32 coding blocks. The first
+  // area's entries end exactly on a beat, and the second area is skip
+  // headers only, so that beat is the superblock's last and must carry
+  // ac_last, with no beat of pads after it. The expected stream holds both
+  // rules. skip_tail_pause repeats it with the quantizer paused for 3,000
+  // cycles ahead of the skip headers.
+  task automatic test_skip_tail(int gap);
     ready_pct = 100;
     q_rate_pct = 100;
-    area_gap = 1000;
+    area_gap = gap;
     link_must_stay_up = 1'b1;
-    start_traffic();
-    held = 0;
-    for (int k = 1; k < area_count; k++) begin
-      while (q_index < area_start[k])
-        @(posedge clk);
-      while (cycle - q_last_send < area_gap - 20)
-        @(posedge clk);
-      if (expect_index < area_beat[k]) begin
-        held++;
-        fail($sformatf("small: %0d beats out in the pause ahead of area %0d, %0d hold only earlier areas",
-                       expect_index, k, area_beat[k]));
-      end
-    end
-    wait_stream_done(20000);
+    run_case("skip_tail", 20000);
     area_gap = 0;
-    $display("small: %0d area pauses, %0d with beats held", area_count - 1, held);
+    if (sb_taken != 1 || sb_entries[0] != 1264)
+      fail($sformatf("skip_tail: %0d superblocks out, %0d entries in the first, expected 1 and 1264",
+                     sb_taken, sb_entries[0]));
     check_counters();
   endtask
 
@@ -3138,7 +3104,8 @@ module towanda_lmc_tb;
       "reg_port_reset": test_reg_port_reset();
       "header_bsize":   test_header_bsize();
       "bist_traffic":   test_bist_traffic();
-      "full_beat":      test_full_beat();
+      "skip_tail":      test_skip_tail(0);
+      "skip_tail_pause": test_skip_tail(3000);
       "held_row":       test_held_row();
       default:          fail({"unknown test ", name});
     endcase
