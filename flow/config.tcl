@@ -71,6 +71,8 @@ set mesh_pitch 6.0
 set place_density 0.60
 set channel_density 50.0
 set band_density 70.0
+set flank_width_west 20.0
+set flank_width_east 10.0
 set pin_face_depth 4.0
 
 # SPARES

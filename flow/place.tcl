@@ -61,6 +61,25 @@ set blockage [odb::dbBlockage_create $block $band_left $band_bottom $band_right 
 $blockage setSoft
 $blockage setMaxDensity $band_density
 
+# PLANE FLANKS
+# Beside the plane's first and last macros, the plane's logic that the
+# channel and band holds keep back gathered at up to full density, and
+# global routing overflowed the horizontal tracks there by a track, from
+# 3 um east of the last macro and up to 18 um west of the first. A strip
+# beside each end of the plane, from the macros' mid height up to the
+# north edge, is held to the band's density. The east strip stops at 10 um,
+# since a wider one pushed the plane's flops across the middle of the core,
+# where the scan chains change clock branch, and the stitch could then no
+# longer latch every link that crossed.
+set west_flank [expr {round($flank_width_west * $dbu)}]
+set east_flank [expr {round($flank_width_east * $dbu)}]
+set flank_bottom [expr {([[lindex $plane_boxes 0] yMin] + [[lindex $plane_boxes 0] yMax]) / 2}]
+foreach {x0 x1} [list [expr {$band_left - $west_flank}] $band_left $band_right [expr {$band_right + $east_flank}]] {
+  set blockage [odb::dbBlockage_create $block $x0 $flank_bottom $x1 $core_top]
+  $blockage setSoft
+  $blockage setMaxDensity $band_density
+}
+
 # PIN FACES
 # A macro whose pins face open ground, rather than a channel, had the cells
 # of its readers packed against the pin face, and global routing overflowed
