@@ -476,7 +476,11 @@ short of the macro's sides so that the pins at the corners of the pin face
 stay reachable, and detailed routing starts only from a global route with
 no overflow. A pin face that opens onto placed cells rather than a channel
 (line buffer, bank 1) has a 4 um strip in front of it held to half density
-in placement, as the channels are. M6 is the only horizontal signal layer above the
+in placement, as the channels are. The band above the level plane and a
+strip beside each end of the plane (20 um west, 10 um east, from the
+macros' mid height up) are held to 70% density, since the plane's logic
+otherwise gathers there at full density and overflows the horizontal
+tracks. M6 is the only horizontal signal layer above the
 macros, with 1,312 tracks over 84 um, so only selected read ports, never
 raw macro outputs, cross a group.
 
