@@ -78,3 +78,14 @@ reason = "IEEE 1149.1 clears the TAP flops directly from TRST, which is released
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clock domains or between distant branches of the clock trunk"
+
+# The reading of the RTL names the flops of the reverse pass's s2_level
+# words 1 to 7 after the word that concatenates them (current), the flops
+# of the one-bit position-valid arrays by element and bit, and bit 0 of
+# each lane's out_count apart from its partner, and without these the
+# check pairs none of them and fails 211 registers fed by them. eqcheck
+# proves the synthesized netlist equal to the RTL and the final one equal
+# to the synthesized one.
+[[retimed]]
+registers = ["u_rev_pass.current*", "u_rev_pass.*_pos_valid*", "u_rev_pass.g_lane*.u_lane.out_count*"]
+reason = "the reading of the RTL names these flops apart from the synthesized netlist's (s2_level words as current, position-valid bits by element and bit); eqcheck proves RTL, synthesized and final netlists equal"
