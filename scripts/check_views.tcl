@@ -70,6 +70,34 @@ proc sample_constraints {} {
   }
 }
 
+# The exceptions of the constraints that the flat step wrote which name
+# only ports and clocks: the reset ports' bounds, among them those of the
+# reset guards onto the handshake outputs. They hold at the top as they
+# stand, so the model is timed under them too. An exception that names an
+# object inside the block is left out, since the model has none.
+proc port_exceptions {file} {
+  if {![file exists $file]} {
+    fail "no constraints of the flat step at $file"
+    return 0
+  }
+  set handle [open $file]
+  set text [string map [list "\\\n" " "] [read $handle]]
+  close $handle
+  set count 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(set_max_delay|set_min_delay|set_false_path|set_multicycle_path) } $line]} {
+      continue
+    }
+    if {[regexp {get_pins|get_cells|get_nets|get_lib} $line]} {
+      continue
+    }
+    eval $line
+    incr count
+  }
+  puts "model timed under $count port exceptions of $file"
+  return $count
+}
+
 proc path_figure {args} {
   set paths [find_timing_paths {*}$args]
   if {[llength $paths] == 0} {
@@ -114,6 +142,7 @@ if {$step eq "flat"} {
     rename ${command}_kept $command
   }
   sample_constraints
+  write_sdc -no_timestamp $out_dir/flat_${corner}_constraints.sdc
 
   # Loads set after the SPEF would be timed wrongly, so it comes last.
   read_spef $final_dir/towanda_lmc.spef
@@ -300,6 +329,8 @@ if {$step eq "model"} {
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
   sample_constraints
+  port_exceptions [expr {[info exists ::env(EXCEPTIONS)] && $::env(EXCEPTIONS) ne "" ?
+    $::env(EXCEPTIONS) : "$out_dir/flat_${corner}_constraints.sdc"}]
   set figures [sample_figures]
 
   set flat_file $out_dir/flat_$corner.txt

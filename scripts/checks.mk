@@ -351,7 +351,8 @@ check-views: tree-views
 	if [ -n "$$failed" ]; then echo "FAIL views:$$failed"; exit 1; fi; \
 	echo "PASS every view"
 
-# The check must reject the slow Liberty view offered as the fast one, an
+# The check must reject the slow Liberty view offered as the fast one, a
+# model timed without the port exceptions of the functional SDC, an
 # abstract with one pin moved, a functional SDC view with a slower clock and
 # one whose port delays have lost their reference pin.
 # The first needs the fast figures of the flat netlist from check-views.
@@ -364,6 +365,11 @@ check-views-fails:
 	  echo "view check passed the slow Liberty view as the fast one"; exit 1; \
 	fi
 	@grep -m 1 -E '^FAIL [^ ]+ (setup|hold) slack' $(VIEW_CHECK_DIR)/faults/slow_as_fast.log
+	@: > $(VIEW_CHECK_DIR)/faults/no_exceptions.sdc
+	@STEP=model CORNER=fast EXCEPTIONS=$(abspath $(VIEW_CHECK_DIR))/faults/no_exceptions.sdc $(VIEW_CHECK_ENV) \
+	  $(PNR) scripts/check_views.tcl < /dev/null > $(VIEW_CHECK_DIR)/faults/no_exceptions.log 2>&1; \
+	  grep -m 1 -E '^FAIL (ac_valid|ac_link_up|q_credit|q_link_up|s_axi_[a-z]+) setup slack' $(VIEW_CHECK_DIR)/faults/no_exceptions.log \
+	  || { echo "view check passed a model timed without the port exceptions"; exit 1; }
 	@sed -f tests/cases/lef_moved_pin.sed $(VIEWS_DIR)/towanda_lmc.lef > $(VIEW_CHECK_DIR)/faults/moved_pin.lef
 	@if cmp -s $(VIEW_CHECK_DIR)/faults/moved_pin.lef $(VIEWS_DIR)/towanda_lmc.lef; then \
 	  echo "fault lef_moved_pin changed nothing"; exit 1; \
