@@ -57,14 +57,20 @@ fall back to reading ``ERRORS`` on release 1.1 parts.
 
 Release 1.3 is a power-recovery revision built by the whole flow from RTL.
 It reads 0x544C_4D03 in ``ID`` and 0x37A4_C001 in IDCODE (version 3), with
-``STATUS.ERROR`` as in release 1.2, and it keeps the function, registers,
-ports, outline, pin placement, power grid and spare grid of release 1.2.
-Each SRAM macro is clocked only in the cycles that access it, and the
-register banks that load rarely sit behind clock gates, which takes the
-workload's power at TT from 115.4 to 84.2 mW (``runs/power_02.rst``). It
-has a new placement, a new clock tree and new chains, so its timing views
-and chain view replace release 1.2's. Its release run and verdict are in
-``runs/release_1_3.rst``.
+``STATUS.ERROR`` as in release 1.2, and it keeps the registers, ports,
+outline, pin placement, power grid and spare grid of release 1.2. Each
+SRAM macro is clocked only in the cycles that access it, and the register
+banks that load rarely sit behind clock gates (``runs/power_02.rst``). It
+also mends six faults of the function of release 1.2, each described in
+``runs/defects_1_3.rst``: the base contexts of ``TX_64X32`` and
+``TX_32X64``, stale header records with short areas and a slow coder, a
+BIST request with traffic in flight, the handshakes of the register port
+and of the core links while their resets are asserted, ``ERRORS.HEADER``
+for a plane block size above 21, and the timing of ``scan_en`` in scan
+capture. It has a new placement, a new
+clock tree and new chains, so its timing views and chain view replace
+release 1.2's. Its release run and verdict are in
+``runs/release_1_3b.rst``.
 
 Outline and pins
 ----------------

@@ -7,16 +7,18 @@ sends the symbols with their contexts to the arithmetic coder, sixteen
 16-bit entries a beat. It is one flat ASAP7 block with nine SRAM macros at
 a 1.0 GHz core clock, with full scan, March C- BIST and an IEEE 1149.1 TAP.
 
-![Floorplan of the released database](runs/floorplan.png)
+![Floorplan of release 1.3's database](runs/floorplan.png)
 
-The picture is the final database of `release_1_1`, whose cells release 1.2
-keeps in place, 501.2 x 103.7 um, with
-each unit's cells in one colour: ingest green, level plane yellow (with its
-six macros), reverse pass cyan, forward pass magenta, packer red, output
-buffer and line buffer dark green (with their three macros), registers,
-TAP, BIST and resets purple, and the clock trunk blue along the north
-edge. `runs/layout.png` shows the routing, and `runs/spares.png` the 51
-spare clusters (green) over the registers (yellow).
+The picture is the final database of run `release_1_3b` (release 1.3,
+not signed off), 501.2 x 103.7 um, drawn by `flow/picture.tcl` (`make
+layout-picture`), with each unit's cells in one colour: ingest green,
+level plane yellow (with its six macros), reverse pass cyan, forward pass
+magenta, packer red, output buffer and line buffer dark green (with their
+three macros), registers, TAP, BIST and resets purple, and the clock trunk
+blue along the north edge. `runs/layout.png` shows the routing, and
+`runs/spares.png` the 51 spare clusters (green) over the registers
+(yellow). Release 1.2's database is release 1.1's; its pictures are the files of
+the same names at `df25798`.
 
 The specification is in `doc/plan.rst` (function, units, pipelines,
 clocking, test, floorplan), `doc/interface.rst` (ports, formats, registers,
@@ -26,58 +28,95 @@ cover them). `doc/integration.rst` is the note for chip integration and
 
 ## Status
 
-**Head is release 1.3, built and checked, and not signed off.** Release
-1.3 is the power-recovery revision of the architecture plan's section
-"Release 1.3: power recovery". It clocks each SRAM macro only in the
-cycles that access it and puts the register banks that load in under 5%
-of the workload's cycles behind clock gates, which takes the workload's
-power at TT from 115.4 to 84.2 mW against a goal of at most 92.0 mW. It
-reads version 3 (`ID` 0x544C_4D03, IDCODE 0x37A4_C001) and keeps the
-function, registers, ports, outline, power grid and spare grid of
-release 1.2.
+**Head is release 1.3, built and checked, and not signed off.** Its
+sign-off run ends SIGNOFF FAIL on one goal, the power at TT on the
+workload (92.167 mW against at most 92.0), with the mutant bar of the
+'all' draw open on the pending list under a reason that starts with
+'tool:' (see below). Release 1.3 is the power-recovery revision of
+the architecture plan's section "Release 1.3: power recovery": each SRAM
+macro is clocked only in the cycles that access it and the register banks
+that load in under 5% of the workload's cycles sit behind clock gates. It
+also mends six faults of release 1.2's function and one of its
+constraints, each with the run that shows it in `runs/defects_1_3.rst`:
+the base contexts of `TX_64X32` and `TX_32X64`, stale header records with
+short areas and a slow coder, a BIST request with traffic in flight, the
+register port and the core link handshakes while their resets are
+asserted, `ERRORS.HEADER` for a plane block size above 21, and `scan_en`,
+now timed in scan capture. It reads version 3 (`ID` 0x544C_4D03, IDCODE
+0x37A4_C001) and keeps the registers, ports, outline, pins, power grid and
+spare grid of release 1.2.
 
-`make signoff` from a clean checkout of `fb42141` with an empty build
-folder (run `release_1_3`, `runs/release_1_3.rst`) gave SIGNOFF FAIL on
-two items: clock-pin slew at TT (84.1 ps against 60 ps, 599 of 16,790
-pins) and the mutant bar of the 'all' draw (24 of 30 caught, bar 85%).
-Every other check passed, the power goal among them. That build also
-placed the pins anew, so 516 of its 542 pin sections differ from release
-1.2's, and our own `lef-pins` check failed in the run; every other own
-check passed. Head carries a fix for each of the three, checked in the working
-tree but not yet judged by a sign-off run:
+`make signoff` from a clean checkout of `898ab02` with an empty build
+folder (run `release_1_3b`, `runs/release_1_3b.rst`) gave
+SIGNOFF FAIL: 26 checks passed, `goals` failed on the power (0.167 mW,
+0.18%, over the goal) and `mutants` is open. The clock network takes
+14.71 mW of the power, against 7.31 mW in the first run of release 1.3,
+13.48 mW of it in 1,511 clock buffers; no run has yet tried to win the
+difference back.
+Setup, hold, clock-pin slew, the rate and the latency, coverage, DRC, LVS,
+the drop and the rest passed. Every own check passed, and eqcheck finds the
+final netlist equivalent to the synthesized one.
 
-- The clock-tree stage gives each gate at most 32 registers within 30 um
-  and copies the rest: our flow measure of the slew at TT went from 81.1 ps
-  (816 pins over) to 28.8 ps (none over), `runs/release_1_3.rst`.
-- The pin stage puts every port on release 1.2's shape, and `make
-  lef-pins` passes (all 542 pin sections equal).
-- The mutant item stands on the pending list with a reason that starts
-  with 'tool:', since the command's prover cannot model the RTL's memories
-  and tries no survivor for equivalence. Our own `make mutant-proofs`
-  proves three survivors equivalent, after which 24 of 27 mutants (88.9%)
-  are caught (`runs/mutants_04.rst`). The command gives SIGNOFF OPEN for
-  that item, not PASS.
-
-Release 1.3 is therefore not tagged.
+The mutant item: the command catches 24 of 30 mutants of the 'all' draw
+(bar 85%) and 19 of 20 of the control draw. Its prover cannot model the
+RTL's memories (`$mem_v2`), so it tries no survivor for equivalence. Our
+own `make mutant-proofs` proves survivors 17, 24 and 26 change no output,
+after which 24 of 27 (88.9%) are caught; survivors 6, 13 and 28 are
+argued equivalent in `runs/mutants_05.rst`, not proved. With SIGNOFF OPEN
+release 1.3 is not signed off and not tagged, and the test protocol's
+row for it stays open.
 
 **The last signed-off release is 1.2, commit `df25798` (tag `v1.2`).** It
 reads version 2 and adds `STATUS.ERROR` as a metal-only change on release
 1.1's final database. Its run `release_1_2` gave SIGNOFF PASS, with the
 frozen check, every own check and a mask XOR that lists metal and via
-masks only. Each release is rebuilt from its own commit (a tag may not
-travel with every copy of the repository):
+masks only. Its ECO scripts and patches (`eco/release_1_2`) and its
+sign-off configuration (`signoff/towanda_lmc_1_2.toml`) stay in the tree
+for the record; no make target or CI step of head uses them, and they run
+with `make signoff` at `df25798`, whose Makefile includes them. Each
+release is rebuilt from its own commit (a tag may not travel with every
+copy of the repository):
 
 | release | commit | tag | rebuilt by | run | verdict |
 |---|---|---|---|---|---|
-| 1.3 | head (built as `fb42141`) | | `make signoff` | `release_1_3` (`runs/release_1_3.rst`) at `fb42141` | SIGNOFF FAIL (clock-pin slew, mutant bar), not signed off; head's fixes not yet judged |
+| 1.3 | head (built as `898ab02`) | | `make signoff` | `release_1_3b` (`runs/release_1_3b.rst`) | SIGNOFF FAIL (power goal, 92.167 mW against 92.0; mutant bar open under a tool: row), not signed off |
 | 1.2 | `df25798` | `v1.2` | `make signoff` at that commit: release 1.1's database, the ECO of `eco/release_1_2` on it, the sign-off run on `signoff/towanda_lmc_1_2.toml`, the own checks and the mask XOR | `release_1_2` (`runs/release_1_2.rst`) | SIGNOFF PASS, every own check passes, metal and via masks only |
 | 1.1 | `981dfd9` | `v1.1` | `make signoff` at that commit (or `make signoff-base` at `df25798`, bit for bit the same database) | `release_1_1` (`runs/release_1_1.rst`) | SIGNOFF PASS, every own check passes |
 | 1.0.1 | `6cf23e1` | `v1.0.1` | `make signoff` at that commit | `release_1_0_1` (`runs/release_1_0_1.rst`) | SIGNOFF PASS, every own check passes |
 | 1.0 | `47ca17f` | `v1.0` | `make signoff` at that commit | `release_1_0` (`runs/release_1_0.rst`) | SIGNOFF FAIL on clock-pin slew at TT, closed since by the ECO stage |
 
-The table below gives release 1.2's signed-off figures, each with the run
-and commit that made it. Release 1.3's figures so far are in the second
-table.
+An earlier clean run of release 1.3 (`release_1_3` at `fb42141`,
+`runs/release_1_3.rst`), before the repairs, failed on clock-pin slew and
+the mutant bar and met the power goal with 84.21 mW; this layout has no
+clock pin over the slew limit.
+
+### Release 1.3 (run `release_1_3b`, not signed off)
+
+| figure | limit or goal | measured | run, commit |
+|---|---|---|---|
+| power, workload, TT | <= 92.0 mW | 92.167 mW (failed); clock network 14.71, sequential 12.01, combinational 8.24, macros 57.21 | release_1_3b, `898ab02` |
+| setup, every mode and corner, with the gating checks | >= 0 ps | +60.8 ps (func and mbist, SS); scan modes +1822.0 ps (SS), `scan_en` timed in scan capture | release_1_3b, `898ab02` |
+| hold, every mode and corner | >= 0 ps | +10.7 ps (FF) | release_1_3b, `898ab02` |
+| clock-pin slew at TT | <= 60 ps | 26.61 ps, no pin over | release_1_3b, `898ab02` |
+| port registers against the mean clock arrival | 50 ps (`clk`), 100 ps (`s_axi_aclk`) | 46.7 ps worst (sign-off's port skew) | release_1_3b, `898ab02` |
+| static IR drop at the workload's power | <= 2.4% | 0.66% (4.62 mV), the worse rail | release_1_3b, `898ab02` |
+| die, utilization | 51,962 um2, 50% | 51,962 um2 (501.174 x 103.680 um), 50.96% (sign-off's figure) | release_1_3b, `898ab02` |
+| sustained dense-level rate, latency | >= 3.2 positions a cycle, <= 8 cycles | 3.723, 8 | release_1_3b (bench), `898ab02` |
+| cells | <= 100,000 | 62,697 (synthesis), 76,994 placed | release_1_3b, `898ab02` |
+| coverage | 90% lines and branches | 98.84% / 96.98% | release_1_3b, `898ab02` |
+| mutants caught | 85% of the 'all' draw, control bar | 24 of 30 (open, tool: row; 24 of 27 without the three proved equivalent), 19 of 20 | release_1_3b, `898ab02` |
+| pins against release 1.2's LEF | equal | all 542 pin sections equal | release_1_3b (`make lef-pins`) |
+| gated flops and macros | macros and planned banks behind gates | 9 of 9 macros, 8,320 of 8,320 bank registers, 8,739 of 16,802 flops and latches behind 971 gates | release_1_3b (`make check-gating`) |
+
+The full record, with the figures against release 1.2, is
+`runs/release_1_3b.rst`. The figures on SRAM paths, the power and the drop
+rest on the SRAMs' typical-only views and stated powers, so they are
+estimates.
+
+### Release 1.2 (signed off)
+
+Release 1.2's signed-off figures, each with the run and commit that made
+it:
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -113,29 +152,6 @@ Release 1.1's database rebuilds from that commit bit for bit. `bench`
 figures are the sign-off command's bench check in that run, on the patched
 RTL and bench. The figures on SRAM paths, the power and the drop rest on
 the SRAMs' typical-only views and stated powers, so they are estimates.
-
-### Release 1.3 so far (not signed off)
-
-| figure | limit or goal | measured | run, commit |
-|---|---|---|---|
-| power, workload, TT | <= 92.0 mW | 84.21 mW (115.63 in release 1.2); macros 57.22, clock network 7.31, flops 11.96 | release_1_3, `fb42141` |
-| power on head's later layout (32 registers a gate, frozen pins) | <= 92.0 mW | 89.52 mW, of which 11.56 in clock buffers (delay buffers in front of the gate copies) | `power_03` (power check alone), `21d046b` |
-| setup, every mode and corner, with the gating checks | >= 0 ps | +82.4 ps (func and mbist, SS) | release_1_3, `fb42141` |
-| hold, every mode and corner | >= 0 ps | +9.3 ps (FF) | release_1_3, `fb42141` |
-| clock-pin slew at TT | <= 60 ps | 84.1 ps, 599 of 16,790 pins over (failed) | release_1_3, `fb42141` |
-| mutants caught | 85% of the 'all' draw, control bar | 24 of 30 (failed; 24 of 27 without the three proved equivalent), 19 of 20 | release_1_3, `fb42141`; `runs/mutants_04.rst` |
-| static IR drop at the workload's power | <= 2.4% | VDD 0.56% (3.94 mV), VSS 0.62% (4.32 mV) | release_1_3, `fb42141` |
-| utilization | 50% | 49.38% (sign-off's figure) | release_1_3, `fb42141` |
-| die, rate, latency | 51,962 um2, >= 3.2, <= 8 | 51,962 um2, 3.723, 8 | release_1_3, `fb42141` |
-| coverage | 90% lines and branches | 98.59% / 96.64% | release_1_3, `fb42141` |
-| cells | <= 100,000 | 62,057 (synthesis) | release_1_3, `fb42141` |
-| pins against release 1.2's LEF | equal | 516 of 542 differ in `fb42141`'s build; all equal with head's pin stage (working tree) | `make lef-pins` |
-| gated flops and macros | macros and planned banks behind gates | 9 of 9 macros, 8,737 of 16,790 flops behind gates | `make check-gating`, working tree of `fb42141` |
-
-The full table against release 1.2, the own checks and the open items are
-in `runs/release_1_3.rst`, and the power split before and after gating in
-`runs/power_02.rst`. The figures on SRAM paths, the power and the drop
-rest on the SRAMs' typical-only views and stated powers.
 
 ### Closed since the first full sign-off
 
@@ -176,27 +192,42 @@ rest on the SRAMs' typical-only views and stated powers.
   (the farthest pin of the change is 25.3 um from its spare), the changed
   nets were routed with every other wire held, and the frozen check proves
   that nothing else moved.
+- Clock-pin slew of release 1.3: each clock gate drives at most 32
+  registers within 30 um, and copies serve the rest; 26.61 ps at TT with
+  no pin over 60 ps in `release_1_3b` (84.09 ps in `release_1_3`).
+- Pins of release 1.3: the pin stage puts every port on release 1.2's
+  shape, and `make lef-pins` passes in `release_1_3b`.
+- Six faults of release 1.2's function and the untimed `scan_en` in scan
+  capture, each with a run that fails before its repair
+  (`runs/defects_1_3.rst`).
 
 ### Open
 
-- Head is not signed off: release 1.3's run failed on clock-pin slew and
-  the mutant bar, and head's fixes for slew and pins have not been judged
-  by a sign-off run (`runs/release_1_3.rst`).
-- Mutant survivors 13, 20, 29 and 108 of the gated RTL's draw change no
-  output, for the reasons in `runs/mutants_05.rst`, but only 16, 27 and 28
-  are proved, and the command still counts 24 of 30. The bench misses one
-  compaction fault that does change the stream (a base-range entry also in
-  slot 6 of a short last word), and a case that catches it waits for room
-  under the limit of twelve bench runs.
+- Head is not signed off: `release_1_3b` misses the power goal by
+  0.167 mW (92.167 mW against 92.0), and the mutant bar is open under a
+  'tool:' row (`runs/release_1_3b.rst`). The clock network takes 14.71 mW,
+  13.48 mW of it in 1,511 clock buffers.
+- Mutant survivors 6, 13 and 28 of the 'all' draw and 108 of the control
+  draw change no output for the reasons in `runs/mutants_05.rst` (where
+  the first three are numbered 20, 13 and 29), but are not proved; 17, 24
+  and 26 are proved by `make mutant-proofs`, and the command still counts
+  24 of 30. The bench misses one compaction fault that does change the
+  stream (a base-range entry also in slot 6 of a short last word), and no
+  run catches it yet.
 - The register core's counters, the packer's write pointer and its row
   counters keep their hold multiplexers behind their gates, because scan
   mode opens every gate and the `tap` run reads those counters after scan
   mode without a reset. Banks without a multiplexer reload in every cycle
   of scan mode, so an AXI write caught between address and data when scan
   mode starts would go astray; both resets are required after scan mode.
-- The clock-tree stage balances 336 to 788 gates (with copies) to one
-  target; in the last build 41 gates ended more than 12.5 ps from it at
-  placement parasitics, and repair took up the skew.
+- The clock-tree stage balances the clock gates and their copies (971 in
+  `release_1_3b`) to one target with delay buffers in front of the early
+  ones, which add to the clock network's power.
+- The integration note's insertion-delay table is release 1.1's, which
+  release 1.2 keeps; release 1.3's arrivals are in `runs/release_1_3b.rst`.
+- The `bist_traffic` run does not drop the link exactly on a superblock's
+  last beat, and the interface note bounds the BIST start by the work
+  left (three areas and the 16 beats of the input FIFO), not in cycles.
 - Releases 1.0.1 and 1.1 both read version 1 and have different chain
   views, so the version field alone cannot tell them apart
   (`doc/test_protocol.rst`, "Releases").
@@ -225,9 +256,14 @@ rest on the SRAMs' typical-only views and stated powers.
   them cover part of the release 1.2 change, and cluster 8 lies in none.
   The router found no violation on the 25 rerouted nets with every other
   wire held as a fixed shape.
-- The `rtl` check proves all but two of its 51,698 compare points
-  (`u_fwd_pass.above_positive[1]`, `left_negative[1]`) and rests those two
-  on 20,000 random cycles, on both releases' databases.
+- The `rtl` check proves all but two of its compare points and rests
+  those two on 20,000 random cycles: 51,698 points with
+  `u_fwd_pass.above_positive[1]` and `left_negative[1]` on both release
+  1.1's and 1.2's databases, 52,618 with `above_negative[1]` and
+  `left_positive[1]` in `release_1_3b`. There it needs the reverse pass's
+  flops that its reading of the RTL names apart from the netlist listed
+  under `[[retimed]]` (`signoff/towanda_lmc_common.toml`); eqcheck proves
+  the netlists equal to the RTL.
 
 ## Layout of the repository
 
@@ -289,6 +325,6 @@ of the synthesized netlist with the RTL and of the placed netlist with the
 synthesized one, and the floorplan check (with the spare counts and reach)
 and its planted faults. It also runs the gating check on the synthesized netlist and the mutant
 proofs, each with its planted faults. A clean-clone run of `.ci/run`
-(empty HOME and environment) passed on commit `df4bf63` in 13 minutes
-(774 s); later commits change only documents and records. `build/` should be a link to a folder
+(empty HOME and environment) passed on commit `898ab02` in 382 s, beside a
+sign-off run; later commits change only documents and records. `build/` should be a link to a folder
 outside the checkout, and everything in it is rebuilt by make.
