@@ -83,9 +83,10 @@ Verdict
   and 11.56 mW in clock buffers in ``power_03`` (``21d046b``). Summed from
   the power check's ``instances.tsv``, this layout's 1,511 clock buffers
   draw 13.48 mW and its 971 clock gates (with their copies) 1.20 mW.
-  ``power_03`` found the growth of its day in the delay buffers that the
-  clock-tree stage puts in front of gate copies; this layout's clock
-  buffers were not split by kind. The rest is sequential 12.01 mW,
+  The clock-tree stage's log (``build/cts/cts.log``) lists 51 delay
+  buffers in this layout, so nearly all of the 1,511 are the tree's own
+  buffers (BUFx12f and BUFx6f draw 12.6 mW between them), which serve the
+  971 gated nets. The rest is sequential 12.01 mW,
   combinational 8.24 mW and the macros' stated 57.21 mW. No run has
   tried to win the 0.167 mW back.
 - The mutant bar (``mutants``, item ``all``), open on the pending list

@@ -221,8 +221,9 @@ the SRAMs' typical-only views and stated powers, so they are estimates.
   of scan mode, so an AXI write caught between address and data when scan
   mode starts would go astray; both resets are required after scan mode.
 - The clock-tree stage balances the clock gates and their copies (971 in
-  `release_1_3b`) to one target with delay buffers in front of the early
-  ones, which add to the clock network's power.
+  `release_1_3b`) to one target, with 51 delay buffers in front of early
+  ones; the tree's own buffers under the gated nets draw most of the
+  clock network's power.
 - The integration note's insertion-delay table is release 1.1's, which
   release 1.2 keeps; release 1.3's arrivals are in `runs/release_1_3b.rst`.
 - The `bist_traffic` run does not drop the link exactly on a superblock's
