@@ -23,16 +23,15 @@ Results
 
 - Flow extraction: setup +80.7 ps at SS, hold +13.6 ps at FF over all four
   modes (``release_1_3b``: +50.4 and +11.2).
-- ``slack``: PASS, 84 of 84 items. ``power``: PASS, 4 of 4 items (the
-  check's own items; the goal is judged by ``goals`` in a full run).
-- Power: the instances of the power check's ``instances.tsv`` sum to
+- ``slack``: PASS, 84 of 84 items; ``clocks``: PASS, 44 of 44 items;
+  ``power``: PASS, 4 of 4 items (the goal itself is judged by ``goals`` in
+  a full run). The command's figures: power_mw = 91.909, setup slack
+  +95.0 ps, hold slack +5.7 ps (``release_1_3b``: 92.167 mW, +60.8 ps,
+  +10.7 ps).
+- Power split: the instances of the power check's ``instances.tsv`` sum to
   40.409 mW against 40.667 mW in ``release_1_3b``, 0.258 mW less; the
   clock buffers (2,094 instead of 1,511) draw 13.25 mW instead of 13.48.
-  With the macros' stated power unchanged that puts the total near
-  91.91 mW, 0.09 mW under the goal; the trial's own total was not read,
-  since its run had not written its report when this record was made.
-- ``clocks``: not finished when this record was made.
 
-So smaller tree buffers recover about 0.26 mW and leave setup and hold
-better, which is a thin margin against the goal. The change needs a full
+So smaller tree buffers recover 0.258 mW, 0.091 mW under the goal, a
+thin margin; setup is better and sign-off's hold is 5.0 ps worse. The change needs a full
 release run before it can stand in the flow.

@@ -208,8 +208,8 @@ the SRAMs' typical-only views and stated powers, so they are estimates.
   'tool:' row (`runs/release_1_3b.rst`). The clock network takes 14.71 mW,
   13.48 mW of it in 1,511 clock buffers. A trial with the tree cut to
   BUFx4 and BUFx6f on the same placement (`runs/power_04.rst`, not in the
-  flow, judged by the power and slack checks only) came out about
-  0.26 mW lower, near 91.91 mW, with setup and hold better.
+  flow, judged by the power, slack and clocks checks only) gave
+  91.909 mW, setup +95.0 ps and hold +5.7 ps.
 - Mutant survivors 6, 13 and 28 of the 'all' draw and 108 of the control
   draw change no output for the reasons in `runs/mutants_05.rst` (where
   the first three are numbered 20, 13 and 29), but are not proved; 17, 24
