@@ -217,9 +217,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The leaves aim at 50 ps of slew at the registers at the slow corner; the
+# libraries' own aim is 37.5 ps, and clock-pin slew is held to 60 ps at
+# typical. The wider aim cuts the tree's buffers and its power
+# (runs/power_05.rst). Large buffers stay in the list: with BUFx4 and
+# BUFx6f alone, inner nets of 28 leaves reached 145 ps of slew and put the
+# port registers 60 ps apart at the slow corner.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
-  -max_skew 20 -apply_ndr none
+  -max_skew 20 -max_slew 50 -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
