@@ -70,7 +70,7 @@ for a plane block size above 21, and the timing of ``scan_en`` in scan
 capture. It has a new placement, a new
 clock tree and new chains, so its timing views and chain view replace
 release 1.2's. Its release run and verdict are in
-``runs/release_1_3b.rst``.
+``runs/release_1_3c.rst``.
 
 Outline and pins
 ----------------
@@ -213,7 +213,7 @@ derates (``scripts/clock_latency.tcl``, ``make view-latency``). The mean is
 midway between early and late arrival over the rising-edge registers, and
 it is the point from which the port budgets count.
 
-.. list-table:: Insertion delay from the pin (``release_1_1``), ps
+.. list-table:: Insertion delay from the pin (``release_1_1``, the database of releases 1.1 and 1.2), ps
    :header-rows: 1
 
    * - clock
@@ -251,6 +251,43 @@ than the core tree at SS but 8.2 ps earlier at TT and 21.5 ps earlier at
 FF, because it was balanced at SS only. In release 1.0.1 the ``clk`` means
 were 278.5, 209.5 and 171.1 ps; the spare flops hang on the core tree's
 leaves, and the tree was built again around them.
+
+.. list-table:: Insertion delay from the pin (``release_1_3c``, release 1.3, not signed off), ps
+   :header-rows: 1
+
+   * - clock
+     - SS mean
+     - SS range
+     - TT mean
+     - TT range
+     - FF mean
+     - FF range
+   * - ``clk``
+     - 350.3
+     - 308.1 to 423.2
+     - 262.8
+     - 230.7 to 316.5
+     - 213.8
+     - 188.0 to 259.0
+   * - ``s_axi_aclk``
+     - 355.3
+     - 314.5 to 405.5
+     - 248.3
+     - 219.5 to 283.1
+     - 187.3
+     - 165.0 to 213.4
+   * - ``tap_tck``
+     - 95.2
+     - 87.3 to 104.4
+     - 67.9
+     - 61.9 to 75.3
+     - 53.2
+     - 48.4 to 59.2
+
+The latest ``clk`` sink is an output buffer register at SS and a packer
+record register at TT and FF. The register tree is 5.0 ps later than the
+core tree at SS but 14.5 ps earlier at TT and 26.5 ps earlier at FF,
+because it is balanced at SS only.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -490,7 +527,8 @@ used as follows:
 - Propagate the block's clocks at the top. The models keep the tree's
   insertion delay in clock tree path arcs, which count only on a propagated
   clock. With an ideal clock every port figure is off by the whole
-  insertion delay (about 250 to 340 ps at SS).
+  insertion delay (at SS about 250 to 340 ps in release 1.2 and 310 to
+  420 ps in release 1.3).
 - Apply the block's 5% early and late derates to the model at the top. The
   clock-to-output arcs carry none, while the setup and hold arcs already
   hold them.

@@ -42,3 +42,4 @@ release_1_3,signoff,82.4,0.0,9.3,0,0,12234,fb42141
 mutants_05,mutants,,,,,,,30baca5
 release_1_3b,signoff,60.8,0.0,10.7,0,0,13011,898ab02
 power_05,finish,40.9,0.0,11.8,0,0,,8702117
+release_1_3c,signoff,51.0,0.0,11.5,0,0,12943,8702117

@@ -9,7 +9,7 @@ a 1.0 GHz core clock, with full scan, March C- BIST and an IEEE 1149.1 TAP.
 
 ![Floorplan of release 1.3's database](runs/floorplan.png)
 
-The picture is the final database of run `release_1_3b` (release 1.3,
+The picture is the final database of run `release_1_3c` (release 1.3,
 not signed off), 501.2 x 103.7 um, drawn by `flow/picture.tcl` (`make
 layout-picture`), with each unit's cells in one colour: ingest green,
 level plane yellow (with its six macros), reverse pass cyan, forward pass
@@ -29,10 +29,9 @@ cover them). `doc/integration.rst` is the note for chip integration and
 ## Status
 
 **Head is release 1.3, built and checked, and not signed off.** Its
-sign-off run ends SIGNOFF FAIL on one goal, the power at TT on the
-workload (92.167 mW against at most 92.0), with the mutant bar of the
-'all' draw open on the pending list under a reason that starts with
-'tool:' (see below). Release 1.3 is the power-recovery revision of
+sign-off run ends SIGNOFF OPEN: every check passes but the mutant bar of
+the 'all' draw, which is open on the pending list under a reason that
+starts with 'tool:' (see below). Release 1.3 is the power-recovery revision of
 the architecture plan's section "Release 1.3: power recovery": each SRAM
 macro is clocked only in the cycles that access it and the register banks
 that load in under 5% of the workload's cycles sit behind clock gates. It
@@ -46,16 +45,20 @@ now timed in scan capture. It reads version 3 (`ID` 0x544C_4D03, IDCODE
 0x37A4_C001) and keeps the registers, ports, outline, pins, power grid and
 spare grid of release 1.2.
 
-`make signoff` from a clean checkout of `898ab02` with an empty build
-folder (run `release_1_3b`, `runs/release_1_3b.rst`) gave
-SIGNOFF FAIL: 26 checks passed, `goals` failed on the power (0.167 mW,
-0.18%, over the goal) and `mutants` is open. The clock network takes
-14.71 mW of the power, against 7.31 mW in the first run of release 1.3,
-13.48 mW of it in 1,511 clock buffers; no run has yet tried to win the
-difference back.
+`make signoff` from a clean checkout of `8702117` with an empty build
+folder (run `release_1_3c`, `runs/release_1_3c.rst`) gave
+SIGNOFF OPEN: 27 checks passed, among them the goals, and `mutants` is
+open. The power at TT on the workload is 90.655 mW against a goal of at
+most 92.0; the clock network takes 13.24 mW of it. The clock-tree stage
+aims the tree's leaves at 50 ps of slew at the slow corner instead of the
+libraries' 37.5 ps, which cut the tree from 1,519 to 1,104 buffers
+(`runs/power_05.rst`); the run before it, `release_1_3b` at `898ab02`
+(`runs/release_1_3b.rst`), missed the goal with 92.167 mW.
 Setup, hold, clock-pin slew, the rate and the latency, coverage, DRC, LVS,
 the drop and the rest passed. Every own check passed, and eqcheck finds the
 final netlist equivalent to the synthesized one.
+`make signoff` ended with status 0, because the command exits 0 on SIGNOFF
+OPEN; only its verdict line says whether the block is signed off.
 
 The mutant item: the command catches 24 of 30 mutants of the 'all' draw
 (bar 85%) and 19 of 20 of the control draw. Its prover cannot model the
@@ -79,7 +82,7 @@ copy of the repository):
 
 | release | commit | tag | rebuilt by | run | verdict |
 |---|---|---|---|---|---|
-| 1.3 | head (built as `898ab02`) | | `make signoff` | `release_1_3b` (`runs/release_1_3b.rst`) | SIGNOFF FAIL (power goal, 92.167 mW against 92.0; mutant bar open under a tool: row), not signed off |
+| 1.3 | head (built as `8702117`) | | `make signoff` | `release_1_3c` (`runs/release_1_3c.rst`) | SIGNOFF OPEN (mutant bar open under a tool: row; every other check passes), not signed off |
 | 1.2 | `df25798` | `v1.2` | `make signoff` at that commit: release 1.1's database, the ECO of `eco/release_1_2` on it, the sign-off run on `signoff/towanda_lmc_1_2.toml`, the own checks and the mask XOR | `release_1_2` (`runs/release_1_2.rst`) | SIGNOFF PASS, every own check passes, metal and via masks only |
 | 1.1 | `981dfd9` | `v1.1` | `make signoff` at that commit (or `make signoff-base` at `df25798`, bit for bit the same database) | `release_1_1` (`runs/release_1_1.rst`) | SIGNOFF PASS, every own check passes |
 | 1.0.1 | `6cf23e1` | `v1.0.1` | `make signoff` at that commit | `release_1_0_1` (`runs/release_1_0_1.rst`) | SIGNOFF PASS, every own check passes |
@@ -90,26 +93,26 @@ An earlier clean run of release 1.3 (`release_1_3` at `fb42141`,
 the mutant bar and met the power goal with 84.21 mW; this layout has no
 clock pin over the slew limit.
 
-### Release 1.3 (run `release_1_3b`, not signed off)
+### Release 1.3 (run `release_1_3c`, not signed off)
 
 | figure | limit or goal | measured | run, commit |
 |---|---|---|---|
-| power, workload, TT | <= 92.0 mW | 92.167 mW (failed); clock network 14.71, sequential 12.01, combinational 8.24, macros 57.21 | release_1_3b, `898ab02` |
-| setup, every mode and corner, with the gating checks | >= 0 ps | +60.8 ps (func and mbist, SS); scan modes +1822.0 ps (SS), `scan_en` timed in scan capture | release_1_3b, `898ab02` |
-| hold, every mode and corner | >= 0 ps | +10.7 ps (FF) | release_1_3b, `898ab02` |
-| clock-pin slew at TT | <= 60 ps | 26.61 ps, no pin over | release_1_3b, `898ab02` |
-| port registers against the mean clock arrival | 50 ps (`clk`), 100 ps (`s_axi_aclk`) | 46.7 ps worst (sign-off's port skew) | release_1_3b, `898ab02` |
-| static IR drop at the workload's power | <= 2.4% | 0.66% (4.62 mV), the worse rail | release_1_3b, `898ab02` |
-| die, utilization | 51,962 um2, 50% | 51,962 um2 (501.174 x 103.680 um), 50.96% (sign-off's figure) | release_1_3b, `898ab02` |
-| sustained dense-level rate, latency | >= 3.2 positions a cycle, <= 8 cycles | 3.723, 8 | release_1_3b (bench), `898ab02` |
-| cells | <= 100,000 | 62,697 (synthesis), 76,994 placed | release_1_3b, `898ab02` |
-| coverage | 90% lines and branches | 98.84% / 96.98% | release_1_3b, `898ab02` |
-| mutants caught | 85% of the 'all' draw, control bar | 24 of 30 (open, tool: row; 24 of 27 without the three proved equivalent), 19 of 20 | release_1_3b, `898ab02` |
-| pins against release 1.2's LEF | equal | all 542 pin sections equal | release_1_3b (`make lef-pins`) |
-| gated flops and macros | macros and planned banks behind gates | 9 of 9 macros, 8,320 of 8,320 bank registers, 8,739 of 16,802 flops and latches behind 971 gates | release_1_3b (`make check-gating`) |
+| power, workload, TT | <= 92.0 mW | 90.655 mW; clock network 13.24, sequential 11.96, combinational 8.25, macros 57.21 | release_1_3c, `8702117` |
+| setup, every mode and corner, with the gating checks | >= 0 ps | +51.0 ps (func and mbist, SS); scan modes +1819.1 ps (SS), `scan_en` timed in scan capture | release_1_3c, `8702117` |
+| hold, every mode and corner | >= 0 ps | +11.5 ps (FF) | release_1_3c, `8702117` |
+| clock-pin slew at TT | <= 60 ps | 26.28 ps, no pin over | release_1_3c, `8702117` |
+| port registers against their mean clock arrival, SS | 50 ps (`clk`), 100 ps (`s_axi_aclk`), 1,000 ps (`tap_tck`) | 12.2 ps, 20.6 ps, 47.2 ps (sign-off's port skew) | release_1_3c, `8702117` |
+| static IR drop at the workload's power | <= 2.4% | 0.65% (4.55 mV), the worse rail | release_1_3c, `8702117` |
+| die, utilization | 51,962 um2, 50% | 51,962 um2 (501.174 x 103.680 um), 50.82% (sign-off's figure) | release_1_3c, `8702117` |
+| sustained dense-level rate, latency | >= 3.2 positions a cycle, <= 8 cycles | 3.723, 8 | release_1_3c (bench), `8702117` |
+| cells | <= 100,000 | 62,697 (synthesis), 76,460 placed | release_1_3c, `8702117` |
+| coverage | 90% lines and branches | 98.84% / 96.98% | release_1_3c, `8702117` |
+| mutants caught | 85% of the 'all' draw, control bar | 24 of 30 (open, tool: row; 24 of 27 without the three proved equivalent), 19 of 20 | release_1_3c, `8702117` |
+| pins against release 1.2's LEF | equal | all 542 pin sections equal | release_1_3c (`make lef-pins`) |
+| gated flops and macros | macros and planned banks behind gates | 9 of 9 macros, 8,320 of 8,320 bank registers, 8,739 of 16,802 flops and latches behind 971 gates | release_1_3c (`make check-gating`) |
 
-The full record, with the figures against release 1.2, is
-`runs/release_1_3b.rst`. The figures on SRAM paths, the power and the drop
+The full record, with the figures against release 1.2 and the earlier
+runs of release 1.3, is `runs/release_1_3c.rst`. The figures on SRAM paths, the power and the drop
 rest on the SRAMs' typical-only views and stated powers, so they are
 estimates.
 
@@ -193,23 +196,19 @@ the SRAMs' typical-only views and stated powers, so they are estimates.
   nets were routed with every other wire held, and the frozen check proves
   that nothing else moved.
 - Clock-pin slew of release 1.3: each clock gate drives at most 32
-  registers within 30 um, and copies serve the rest; 26.61 ps at TT with
-  no pin over 60 ps in `release_1_3b` (84.09 ps in `release_1_3`).
+  registers within 30 um, and copies serve the rest; 26.28 ps at TT with
+  no pin over 60 ps in `release_1_3c` (84.09 ps in `release_1_3`).
 - Pins of release 1.3: the pin stage puts every port on release 1.2's
-  shape, and `make lef-pins` passes in `release_1_3b`.
+  shape, and `make lef-pins` passes in `release_1_3c`.
 - Six faults of release 1.2's function and the untimed `scan_en` in scan
   capture, each with a run that fails before its repair
   (`runs/defects_1_3.rst`).
 
 ### Open
 
-- Head is not signed off: `release_1_3b` misses the power goal by
-  0.167 mW (92.167 mW against 92.0), and the mutant bar is open under a
-  'tool:' row (`runs/release_1_3b.rst`). The clock network takes 14.71 mW,
-  13.48 mW of it in 1,511 clock buffers. A trial with the tree cut to
-  BUFx4 and BUFx6f on the same placement (`runs/power_04.rst`, not in the
-  flow, judged by the power, slack and clocks checks only) gave
-  91.909 mW, setup +95.0 ps and hold +5.7 ps.
+- Head is not signed off: in `release_1_3c` the mutant bar is open under
+  a 'tool:' row (`runs/release_1_3c.rst`), the one item of the command
+  that does not pass. The power goal passes with 1.35 mW to spare.
 - Mutant survivors 6, 13 and 28 of the 'all' draw and 108 of the control
   draw change no output for the reasons in `runs/mutants_05.rst` (where
   the first three are numbered 20, 13 and 29), but are not proved; 17, 24
@@ -224,11 +223,11 @@ the SRAMs' typical-only views and stated powers, so they are estimates.
   of scan mode, so an AXI write caught between address and data when scan
   mode starts would go astray; both resets are required after scan mode.
 - The clock-tree stage balances the clock gates and their copies (971 in
-  `release_1_3b`) to one target, with 51 delay buffers in front of early
-  ones; the tree's own buffers under the gated nets draw most of the
-  clock network's power.
-- The integration note's insertion-delay table is release 1.1's, which
-  release 1.2 keeps; release 1.3's arrivals are in `runs/release_1_3b.rst`.
+  `release_1_3c`) to one target, with 50 delay buffers in front of early
+  ones. Of the clock network's 13.24 mW, the 1,096 clock buffers draw
+  11.92 mW and the gates 1.30 mW. A tree of BUFx4 and BUFx6f alone drew
+  0.64 mW less but put the port registers 60.4 ps apart at SS
+  (`runs/power_05.rst`).
 - The `bist_traffic` run does not drop the link exactly on a superblock's
   last beat, and the interface note bounds the BIST start by the work
   left (three areas and the 16 beats of the input FIFO), not in cycles.
@@ -264,7 +263,8 @@ the SRAMs' typical-only views and stated powers, so they are estimates.
   those two on 20,000 random cycles: 51,698 points with
   `u_fwd_pass.above_positive[1]` and `left_negative[1]` on both release
   1.1's and 1.2's databases, 52,618 with `above_negative[1]` and
-  `left_positive[1]` in `release_1_3b`. There it needs the reverse pass's
+  `left_negative[1]` in `release_1_3c` (`left_positive[1]` in place of the
+  second in `release_1_3b`). There it needs the reverse pass's
   flops that its reading of the RTL names apart from the netlist listed
   under `[[retimed]]` (`signoff/towanda_lmc_common.toml`); eqcheck proves
   the netlists equal to the RTL.
