@@ -485,7 +485,10 @@ macros, with 1,312 tracks over 84 um, so only selected read ports, never
 raw macro outputs, cross a group.
 
 The clock trunk starts under the ``clk`` pin and runs east and west along
-the north band to eight taps, and the tree builder works below the taps.
+the north band to eight taps, and the tree builder works below the taps,
+with its leaves aimed at 50 ps of slew at the registers at the slow
+corner, so that clock-pin slew stays well under the 60 ps limit at
+typical without a tree sized for sharper edges than that.
 The taps are balanced to within 10 ps. ``s_axi_aclk`` is a small tree in
 the north-west corner, delayed to the core tree's latency there.
 
